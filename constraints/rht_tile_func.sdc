@@ -50,11 +50,18 @@ set_output_delay {*}$axi -max 1100 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
 # SCAN PORTS
-set test_in [get_ports {scan_en scan_in[*]}]
+# Chain 35 runs through the axi_clk registers, so its ports are timed against
+# axi_clk, with the same budgets as the chains of clk registers.
+set test_in [get_ports -filter {full_name != scan_in[35]} {scan_en scan_in[*]}]
+set test_out [get_ports -filter {full_name != scan_out[35]} {scan_out[*]}]
 set_input_delay {*}$core -max 450 $test_in
 set_input_delay {*}$core -min 0 $test_in
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 500 $test_out
+set_output_delay {*}$core -min 0 $test_out
+set_input_delay {*}$axi -max 450 [get_ports {scan_in[35]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$axi -max 500 [get_ports {scan_out[35]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[35]}]
 
 # RESETS
 # rst_n is asynchronous and only feeds its two-flop synchronizer. Bound the wire to the

@@ -30,8 +30,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set core_in [get_ports {act_valid[*] act_vrr[*] act_rank[*] act_bank[*] act_row[*] vrr_credit[*] scan_en scan_in[*]}]
-set core_out [get_ports {act_ready[*] vrr_valid[*] vrr_rank[*] vrr_bank[*] vrr_row[*] scan_out[*]}]
+set core_in [concat [get_ports {act_valid[*] act_vrr[*] act_rank[*] act_bank[*] act_row[*] vrr_credit[*]}] \
+    [get_ports -filter {full_name != scan_in[35]} {scan_en scan_in[*]}]]
+set core_out [concat [get_ports {act_ready[*] vrr_valid[*] vrr_rank[*] vrr_bank[*] vrr_row[*]}] \
+    [get_ports -filter {full_name != scan_out[35]} {scan_out[*]}]]
 set_input_delay {*}$core -max 3000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 3000 $core_out
@@ -40,8 +42,9 @@ set_output_delay {*}$core -min 0 $core_out
 # AXI4-LITE
 set axi [at_mean_arrival axi_clk]
 
-set axi_in [get_ports -filter "direction == input" s_axi_*]
-set axi_out [get_ports -filter "direction == output" s_axi_*]
+# Chain 35 runs through the axi_clk registers, so its ports join this group.
+set axi_in [concat [get_ports -filter "direction == input" s_axi_*] [get_ports {scan_in[35]}]]
+set axi_out [concat [get_ports -filter "direction == output" s_axi_*] [get_ports {scan_out[35]}]]
 set_input_delay {*}$axi -max 3000 $axi_in
 set_input_delay {*}$axi -min 0 $axi_in
 set_output_delay {*}$axi -max 3000 $axi_out

@@ -67,7 +67,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/dfm_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/tile_global_place.tcl
-export PRE_RESIZE_TCL = $(TILE_SCRIPTS)/dfm_padding.tcl
+export PRE_RESIZE_TCL = $(TILE_SCRIPTS)/tile_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/dfm_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/tile_place_repair.tcl
 
@@ -83,8 +83,12 @@ export TILE_SDC_FILE = $(TILE_HOME)/constraints/rht_tile_func.sdc
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_route_layers.tcl
+# The kit's technology LEF has no antenna rules, and the repair loop spent a
+# quarter of an hour finding nothing.
+export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(TILE_SCRIPTS)/tile_final_report.tcl

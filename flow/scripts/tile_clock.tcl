@@ -34,6 +34,13 @@ set ::tile_clock_slew 75.0
 set ::tile_clock_trunk_slew 50.0
 set ::tile_clock_tolerance 6.0
 
+# The second stage of the core reset synchronizer drives the reset of every
+# register in the tile, out to the far corner of the bottom channel, within one
+# cycle. It is clocked this much ahead of the others, which keeps it inside the
+# spread of the partitions' own registers. At 60 ps, hold repair put a buffer
+# on its output, in front of the whole reset tree.
+set ::tile_clock_reset_lead 30.0
+
 # PARTITION INSERTION DELAY
 # The partition's Liberty view gives the earliest and latest latency from its
 # clock pin to its registers as clock tree paths. The tile's registers are
@@ -261,6 +268,36 @@ proc tile_clock_tree {prefix from taps} {
     return $buffer
 }
 
+# RESET SYNCHRONIZER
+# Its first stage takes rst_n through buffers only, and its second stage takes
+# the first.
+proc tile_clock_flop_behind {net} {
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set next [$other getNet]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    error "tile_clock: no register found behind the core reset port"
+}
+set first_stage [tile_clock_flop_behind [[$block findBTerm rst_n] getNet]]
+set second_stage [tile_clock_flop_behind [[$first_stage findITerm QN] getNet]]
+set ::tile_clock_early [dict create [$second_stage findITerm CLK] $::tile_clock_reset_lead]
+puts "tile_clock: [$second_stage getName] is clocked $::tile_clock_reset_lead ps ahead"
+
 # SINKS OF EACH CLOCK
 set clock_sinks {}
 foreach port {clk axi_clk} {
@@ -320,8 +357,16 @@ proc tile_clock_leaf_buffers {prefix pins} {
 
 proc tile_clock_leaf_taps {prefix flops gates} {
     set taps {}
-    if {[llength $flops]} {
-        set taps [tile_clock_leaf_buffers $prefix $flops]
+    set plain {}
+    foreach iterm $flops {
+        if {[dict exists $::tile_clock_early $iterm]} {
+            lappend taps {*}[tile_clock_leaf_buffers $prefix [list $iterm]]
+        } else {
+            lappend plain $iterm
+        }
+    }
+    if {[llength $plain]} {
+        lappend taps {*}[tile_clock_leaf_buffers $prefix $plain]
     }
     foreach gate $gates {
         set gated [[$gate findITerm GCLK] getNet]
@@ -419,6 +464,9 @@ proc tile_clock_arrival {iterm} {
     $paths finish
     if {$latest eq ""} {
         error "tile_clock: no propagated clock reaches [[$iterm getInst] getName]"
+    }
+    if {[dict exists $::tile_clock_early $iterm]} {
+        set latest [expr {$latest + [dict get $::tile_clock_early $iterm]}]
     }
     if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
         set latest [expr {$latest + $::tile_clock_partition_latency}]
@@ -647,6 +695,9 @@ dict for {node data} $::tile_clock_nodes {
     foreach pad [dict get $data pads] {
         $pad setPlacementStatus FIRM
     }
+}
+dict for {iterm lead} $::tile_clock_early {
+    puts [format "tile_clock: %s latency %.1f ps" [[$iterm getInst] getName] [expr {[tile_clock_arrival $iterm] - $lead}]]
 }
 
 # TREE CHECK
