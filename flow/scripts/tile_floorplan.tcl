@@ -7,11 +7,31 @@ set grid 0.192
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
-set channel [expr {floor($::env(TILE_CHANNEL) / $grid) * $grid}]
-
 set master [[ord::get_db] findMaster rht_subch]
 set partition_width [expr {[$master getWidth] / double($dbu)}]
 set partition_height [expr {[$master getHeight] / double($dbu)}]
+
+# CHANNELS
+# What the partitions leave of the width (six channels across the lower row) and of
+# the height (three up the side) is spread in whole grid steps, the first channels
+# taking one step more than the last. None may exceed TILE_CHANNEL.
+proc tile_spread {total count grid} {
+    set steps [expr {int(round($total / $grid))}]
+    set widths {}
+    for {set k 0} {$k < $count} {incr k} {
+        lappend widths [expr {($steps / $count + ($k < $steps % $count ? 1 : 0)) * $grid}]
+    }
+    return $widths
+}
+set channels_x [tile_spread [expr {$width - 5 * $partition_width}] 6 $grid]
+set channels_y [tile_spread [expr {$height - 2 * $partition_height}] 3 $grid]
+foreach value [concat $channels_x $channels_y] {
+    if {$value > $::env(TILE_CHANNEL) + 1e-6} {
+        error "tile_floorplan: a channel of $value um is wider than TILE_CHANNEL ($::env(TILE_CHANNEL) um)"
+    }
+}
+set channel [lindex $channels_x 0]
+puts "tile_floorplan: channels across [join $channels_x {, }] um, up [join $channels_y {, }] um"
 
 proc tile_um {value} {
     upvar dbu dbu
@@ -51,12 +71,12 @@ foreach layer [$tech getLayers] {
 # in sub-channel order: L0 U0 L1 U1 L2 U2 L3 L4. The upper row ends one channel
 # short of the notch.
 set slots {}
-set lower_y $channel
-set upper_y [expr {2 * $channel + $partition_height}]
+set lower_y [lindex $channels_y 0]
+set upper_y [expr {[lindex $channels_y 0] + $partition_height + [lindex $channels_y 1]}]
 foreach subch {0 1 2 3 4 5 6 7} slot {L0 U0 L1 U1 L2 U2 L3 L4} {
     set column [string index $slot 1]
     if {[string index $slot 0] eq "L"} {
-        set x [expr {$channel + $column * ($partition_width + $channel)}]
+        set x [expr {$column * $partition_width + [tcl::mathop::+ {*}[lrange $channels_x 0 $column]]}]
         set y $lower_y
     } else {
         set x [expr {$notch_x - (3 - $column) * ($partition_width + $channel)}]

@@ -19,9 +19,16 @@ set rows [expr {2 * $partition_height + 3 * $channel}]
 set height [expr {max(max($lower_row, $upper_row) / 2.0, $rows)}]
 
 # H is a multiple of 1.152 um, so that H/2, W = 2H and 2W/3 all land on the 0.192 um grid.
+# It is rounded down: the floorplan then spreads what the partitions leave over the
+# channels of each direction, which all stay at or under the channel width. Rounded
+# up, the same spread would widen them past it.
 set step [expr {6 * $grid}]
-set height [expr {ceil($height / $step - 1e-9) * $step}]
+set height [expr {floor($height / $step + 1e-9) * $step}]
 set width [expr {2 * $height}]
+if {$width < 5 * $partition_width + 6 * ($channel - 2 * $grid) ||
+    $height < 2 * $partition_height + 3 * ($channel - 2 * $grid)} {
+    error "tile_outline: die $width x $height um leaves channels narrower than [expr {$channel - 2 * $grid}] um"
+}
 
 set margin $::env(TILE_CORE_MARGIN)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
