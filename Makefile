@@ -21,7 +21,7 @@ help:
 	@echo "make bench       testbench on the RTL (signoff bench check, both levels)"
 	@echo "make model       Murphi models of the refresh protocol and the sub-bank pipeline"
 	@echo "make fourstate   four-state Icarus run of the tile"
-	@echo "make signoff-subch  partition to GDS, ECO and views, then signoff run and our own checks"
+	@echo "make signoff-subch  partition to GDS and views, then signoff run and our own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC and pin order in build/handoff"
 
 # FUNCTION
@@ -73,10 +73,10 @@ handoff: handoff-subch
 
 handoff-subch: subch-abstract
 	mkdir -p $(HANDOFF)/rht_subch
-	cp $(SUBCH_ECO_RESULTS)/6_final.gds $(HANDOFF)/rht_subch/rht_subch.gds
-	cp $(SUBCH_ECO_RESULTS)/6_final.v $(HANDOFF)/rht_subch/rht_subch.v
-	cp $(SUBCH_ECO_RESULTS)/6_final.spef $(HANDOFF)/rht_subch/rht_subch.spef
-	cp $(SUBCH_ECO_RESULTS)/rht_subch.lef $(addprefix $(SUBCH_ECO_RESULTS)/rht_subch_, slow.lib fast.lib typ.lib) $(HANDOFF)/rht_subch/
+	cp $(SUBCH_FINAL_RESULTS)/6_final.gds $(HANDOFF)/rht_subch/rht_subch.gds
+	cp $(SUBCH_FINAL_RESULTS)/6_final.v $(HANDOFF)/rht_subch/rht_subch.v
+	cp $(SUBCH_FINAL_RESULTS)/6_final.spef $(HANDOFF)/rht_subch/rht_subch.spef
+	cp $(SUBCH_FINAL_RESULTS)/rht_subch.lef $(addprefix $(SUBCH_FINAL_RESULTS)/rht_subch_, slow.lib fast.lib typ.lib) $(HANDOFF)/rht_subch/
 	cp constraints/rht_subch_func.sdc constraints/rht_subch_scan.sdc $(HANDOFF)/rht_subch/
-	PIN_ORDER_ODB=$(SUBCH_ECO_RESULTS)/6_final.odb PIN_ORDER_OUT=$(HANDOFF)/rht_subch/rht_subch_pins.csv \
+	PIN_ORDER_ODB=$(SUBCH_FINAL_RESULTS)/6_final.odb PIN_ORDER_OUT=$(HANDOFF)/rht_subch/rht_subch_pins.csv \
 		openroad -no_init -no_splash -exit scripts/pin_order.tcl

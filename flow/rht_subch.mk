@@ -33,9 +33,9 @@ SUBCH_SCRIPTS = $(SUBCH_ROOT)/flow/scripts
 SUBCH_SYNTH_INPUTS = $(sort $(SUBCH_RTL)) $(SUBCH_ROOT)/constraints/rht_subch_func.sdc
 SUBCH_FLOORPLAN_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_size.tcl subch_floorplan.tcl scan_swap.tcl subch_pdn.tcl)
 SUBCH_PLACE_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, dfm_padding.tcl subch_global_place.tcl scan_stitch.tcl check_setup.tcl)
-SUBCH_CTS_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_clock.tcl subch_cts_repair.tcl) $(SUBCH_ROOT)/constraints/rht_subch_func.sdc
+SUBCH_CTS_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_clock.tcl subch_cts_repair.tcl port_buffers.tcl) $(SUBCH_ROOT)/constraints/rht_subch_func.sdc
 SUBCH_ROUTE_INPUTS = $(SUBCH_SCRIPTS)/subch_route_layers.tcl
-SUBCH_ECO_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_eco.tcl dfm_padding.tcl) $(SUBCH_ROOT)/constraints/rht_subch_func.sdc
+SUBCH_ECO_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_eco.tcl dfm_padding.tcl port_buffers.tcl) $(SUBCH_ROOT)/constraints/rht_subch_func.sdc
 SUBCH_ABSTRACT_INPUTS = $(SUBCH_SCRIPTS)/write_abstract.tcl
 
 # STAGE STAMPS
@@ -111,9 +111,13 @@ $(SUBCH_ECO_RESULTS)/6_final.odb: $(SUBCH_RESULTS)/6_final.odb $(SUBCH_STAMPS)/e
 	$(SUBCH_ORFS) FLOW_VARIANT=eco do-gds
 
 # ABSTRACT
-# One session per corner, from the SDC without port drivers, on the ECO's database.
-$(SUBCH_ECO_RESULTS)/rht_subch.lef: $(SUBCH_ECO_RESULTS)/6_final.odb $(SUBCH_STAMPS)/abstract.md5
-	$(foreach corner,slow fast typ,$(SUBCH_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(SUBCH_SCRIPTS)/write_abstract.tcl \
+# The views are written from the signed-off database: the routed block of the
+# stock steps (variant base), or the ECO's (SUBCH_FINAL_VARIANT=eco) when the
+# routed block needs one. One session per corner, from the SDC without port drivers.
+SUBCH_FINAL_VARIANT ?= base
+SUBCH_FINAL_RESULTS := $(SUBCH_BUILD)/results/asap7/rht_subch/$(SUBCH_FINAL_VARIANT)
+$(SUBCH_FINAL_RESULTS)/rht_subch.lef: $(SUBCH_FINAL_RESULTS)/6_final.odb $(SUBCH_STAMPS)/abstract.md5
+	$(foreach corner,slow fast typ,$(SUBCH_ORFS) FLOW_VARIANT=$(SUBCH_FINAL_VARIANT) run RUN_SCRIPT=$(SUBCH_SCRIPTS)/write_abstract.tcl \
 		ABSTRACT_CORNER=$(corner) ABSTRACT_SDC_FILES=$(SUBCH_ROOT)/constraints/rht_subch_func.sdc ABSTRACT_TYP_LIBS= \
 		RUN_LOG_NAME_STEM=7_abstract_$(corner) &&) true
 
@@ -131,7 +135,7 @@ subch-grt: $(SUBCH_RESULTS)/5_1_grt.odb
 subch-route: $(SUBCH_RESULTS)/5_route.odb
 subch-final: $(SUBCH_RESULTS)/6_final.odb
 subch-eco: $(SUBCH_ECO_RESULTS)/6_final.odb
-subch-abstract: $(SUBCH_ECO_RESULTS)/rht_subch.lef
+subch-abstract: $(SUBCH_FINAL_RESULTS)/rht_subch.lef
 
 # Settings file and database may be swapped for another pair, as the bad case in tests/cases does.
 SUBCH_CHECK_CONFIG ?= $(SUBCH_CONFIG)

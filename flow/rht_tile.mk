@@ -32,21 +32,23 @@ TILE_SCRIPTS = $(TILE_ROOT)/flow/scripts
 TILE_SYNTH_INPUTS = $(sort $(TILE_RTL)) $(TILE_ROOT)/constraints/rht_tile_func.sdc
 TILE_FLOORPLAN_INPUTS = $(addprefix $(TILE_ABSTRACT)/, rht_subch.lef rht_subch_slow.lib rht_subch_fast.lib) \
 	$(addprefix $(TILE_SCRIPTS)/, tile_outline.tcl tile_floorplan.tcl scan_swap.tcl reserve_tracks.tcl tile_pdn.tcl)
-TILE_PLACE_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_global_place.tcl tile_scan_stitch.tcl tile_place_repair.tcl)
-TILE_CTS_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_clock.tcl tile_cts_repair.tcl) \
+TILE_PLACE_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_resize.tcl tile_global_place.tcl tile_scan_stitch.tcl tile_place_repair.tcl)
+TILE_CTS_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_clock.tcl tile_cts_repair.tcl port_buffers.tcl) \
 	$(TILE_ROOT)/constraints/rht_tile_func.sdc $(TILE_ABSTRACT)/rht_subch_slow.lib
 TILE_GRT_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl)
 TILE_FINAL_INPUTS = $(TILE_SCRIPTS)/tile_final_report.tcl
 TILE_ECO_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_eco.tcl)
 
 # STAGE STAMPS
-# A stamp changes only when the content of its stage's inputs does: its files,
-# config.mk up to the first section that the stage ignores, and the cell lists.
+# A stamp changes only when the content of its stage's inputs does: its files
+# (by content and file name, so that a copy of the partition's views elsewhere
+# counts as the same input), config.mk up to the first section that the stage
+# ignores, and the cell lists.
 # $(1) stage, $(2) files, $(3) first config.mk section after the stage
 define TILE_STAMP
 $(TILE_STAMPS)/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2) && awk '/^# $(3)/ { exit } { print }' $(TILE_CONFIG) && \
+	@set -o pipefail; { md5sum $(2) | sed 's|  .*/|  |' && awk '/^# $(3)/ { exit } { print }' $(TILE_CONFIG) && \
 	   echo '$(TILE_DONT_USE_SYNTH) $(TILE_VERILOG_FILES)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "tile: $(1) inputs changed"; fi
 endef

@@ -9,7 +9,7 @@ CHECKS_PYTHON ?= python3
 # on the placed one. Any other database or report can be given on the command line.
 CHECKS_SUBCH_RESULTS = $(CHECKS_ROOT)/build/rht_subch/results/asap7/rht_subch/base
 CHECKS_TILE_RESULTS = $(CHECKS_ROOT)/build/rht_tile/results/asap7/rht_tile/base
-CHECKS_SUBCH_ODB ?= $(CHECKS_ROOT)/build/rht_subch/results/asap7/rht_subch/eco/6_final.odb
+CHECKS_SUBCH_ODB ?= $(SUBCH_FINAL_RESULTS)/6_final.odb
 CHECKS_TILE_ODB ?= $(CHECKS_TILE_RESULTS)/6_final.odb
 CHECKS_TILE_FLOORPLAN_ODB ?= $(CHECKS_TILE_RESULTS)/3_place.odb
 CHECKS_SUBCH_IR_REPORT ?= $(CHECKS_ROOT)/build/signoff/rht_subch/report.json

@@ -70,6 +70,10 @@ export PRE_CTS_TCL = $(SUBCH_SCRIPTS)/subch_clock.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SUBCH_SCRIPTS)/subch_cts_repair.tcl
+# Setup repair after the tree and after global routing keeps 25 ps in hand. In run
+# route-1 the worst path lost 11 ps from global route to the routed block in the
+# flow's view, and sign-off's extraction read it 5 ps slower again.
+export SETUP_SLACK_MARGIN = 25
 
 # ROUTING
 # The clock trunks, from the clock pin to the clock gates, stay on M5 and M6.

@@ -40,6 +40,10 @@ foreach entry $::subch_sram_clock_pins {
 }
 global_connect
 
+# PORT BUFFERS, legalized by the repair's detailed placement below
+source $::env(SUBCH_SCRIPTS)/port_buffers.tcl
+port_buffers subch_cts_repair
+
 # TIMING REPAIR ON THE BUILT TREE
 # The port budgets count from the registers' mean clock arrival, which exists only
 # now, so the SDC is read again before repair.

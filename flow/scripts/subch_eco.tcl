@@ -26,29 +26,8 @@ foreach inst [$block getInsts] {
 # drives its scan_out port directly. A buffer goes in beside the pin.
 remove_fillers
 global_route -start_incremental
-set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set new_cells {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set net [$bterm getNet]
-    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $drivers] != 1} continue
-    set driver [lindex $drivers 0]
-    if {[string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} continue
-    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block $port_master output_${name}buf]
-    set port_net [odb::dbNet_create $block ${name}port]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    set pin_box [$bterm getBBox]
-    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 1080}]
-    $buffer setPlacementStatus PLACED
-    lappend new_cells $buffer
-    puts "subch_eco: buffer added at output [$bterm getName]"
-}
-global_connect
+source $::env(SUBCH_SCRIPTS)/port_buffers.tcl
+set new_cells [port_buffers subch_eco]
 
 # Only the new cells are legalized, so that no routed cell moves.
 set locked {}

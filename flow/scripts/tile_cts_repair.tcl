@@ -1,3 +1,7 @@
+# PORT BUFFERS, legalized by the repair's detailed placement below
+source $::env(TILE_SCRIPTS)/port_buffers.tcl
+port_buffers tile_cts_repair
+
 # TIMING REPAIR ON THE BUILT TREE
 # The port budgets count from the registers' mean clock arrival, which exists only
 # now, so the SDC is read again before repair.
