@@ -1,7 +1,10 @@
-include = "signoff/rht_tile.limits.toml"
+include = ["signoff/rht_tile.limits.toml", "signoff/rht_tile.power.toml"]
 design = "designs/rht_tile.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+subch_views = "build/handoff/rht_subch"
 
 [files]
 synth = "build/rht_tile/results/asap7/rht_tile/base/1_2_yosys.v"
@@ -20,6 +23,30 @@ sdc = ["constraints/rht_tile_scan.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
-# The partition is a hardened block: its RTL gives the ports until its abstract exists
+# The partition is a hardened block, judged by its own run first. Its views are the
+# hand-off set that `make handoff-subch` writes; -D subch_views=DIR names another set.
 [[macro]]
 name = "rht_subch"
+lef = "$subch_views/rht_subch.lef"
+gds = "$subch_views/rht_subch.gds"
+lib = { slow = "$subch_views/rht_subch_slow.lib", typical = "$subch_views/rht_subch_typ.lib", fast = "$subch_views/rht_subch_fast.lib" }
+
+# Scan flops are swapped in after the floorplan and the chains stitched after global
+# placement. The RTL declares the scan ports and ties the tile's own scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan swap and chain stitching are flow steps after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset port enters a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["scan"]
+reason = "in shift the synchronizer flops take their scan inputs, so the reset ports reach no flop"
