@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 -include scripts/checks.mk
 -include scripts/flat.mk
 
-.PHONY: handoff handoff-subch signoff-subch own-checks-subch
+.PHONY: handoff handoff-subch handoff-tile signoff-subch own-checks-subch
 .PHONY: help ci ci-function ci-function-tile ci-function-subch ci-subch ci-tile ci-fourstate model fourstate bench
 
 help:
@@ -67,16 +67,28 @@ own-checks-subch: subch-abstract
 	$(MAKE) --no-print-directory -k check-dfm-subch check-slvt-subch scan-shift-subch
 
 # HAND-OFF VIEWS
-# Timing views come one corner a session from the SDC without port drivers.
-HANDOFF = build/handoff
-handoff: handoff-subch
+# Timing views come one corner a session from the SDC without port drivers. The
+# partition's set is also what the tile flow reads.
+HANDOFF = $(CURDIR)/build/handoff
+handoff: handoff-subch handoff-tile
+handoff-subch: $(HANDOFF)/rht_subch/rht_subch.lef
+handoff-tile: $(HANDOFF)/rht_tile/rht_tile.lef
 
-handoff-subch: subch-abstract
-	mkdir -p $(HANDOFF)/rht_subch
-	cp $(SUBCH_FINAL_RESULTS)/6_final.gds $(HANDOFF)/rht_subch/rht_subch.gds
-	cp $(SUBCH_FINAL_RESULTS)/6_final.v $(HANDOFF)/rht_subch/rht_subch.v
-	cp $(SUBCH_FINAL_RESULTS)/6_final.spef $(HANDOFF)/rht_subch/rht_subch.spef
-	cp $(SUBCH_FINAL_RESULTS)/rht_subch.lef $(addprefix $(SUBCH_FINAL_RESULTS)/rht_subch_, slow.lib fast.lib typ.lib) $(HANDOFF)/rht_subch/
-	cp constraints/rht_subch_func.sdc constraints/rht_subch_scan.sdc $(HANDOFF)/rht_subch/
-	PIN_ORDER_ODB=$(SUBCH_FINAL_RESULTS)/6_final.odb PIN_ORDER_OUT=$(HANDOFF)/rht_subch/rht_subch_pins.csv \
+# $(1) results folder, $(2) design, $(3) hand-off folder
+define HANDOFF_COPY
+	mkdir -p $(3)
+	cp $(1)/6_final.gds $(3)/$(2).gds
+	cp $(1)/6_final.v $(3)/$(2).v
+	cp $(1)/6_final.spef $(3)/$(2).spef
+	cp $(addprefix $(1)/$(2)_, slow.lib fast.lib typ.lib) $(3)/
+	cp constraints/$(2)_func.sdc constraints/$(2)_scan.sdc $(3)/
+	PIN_ORDER_ODB=$(1)/6_final.odb PIN_ORDER_OUT=$(3)/$(2)_pins.csv \
 		openroad -no_init -no_splash -exit scripts/pin_order.tcl
+	cp $(1)/$(2).lef $(3)/
+endef
+
+$(HANDOFF)/rht_subch/rht_subch.lef: $(SUBCH_FINAL_RESULTS)/rht_subch.lef
+	$(call HANDOFF_COPY,$(SUBCH_FINAL_RESULTS),rht_subch,$(@D))
+
+$(HANDOFF)/rht_tile/rht_tile.lef: $(TILE_FINAL_RESULTS)/rht_tile.lef
+	$(call HANDOFF_COPY,$(TILE_FINAL_RESULTS),rht_tile,$(@D))

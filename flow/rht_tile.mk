@@ -13,9 +13,9 @@ TILE_FLOW_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME is not set: it must point a
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 TILE_DONT_USE_SYNTH = $(TILE_DONT_USE) SDF*
 
-# The partition abstract comes from the rht_subch run. Another abstract, or a
-# scratch RTL list, can stand in for the committed inputs.
-TILE_ABSTRACT ?= $(TILE_ROOT)/build/rht_subch/results/asap7/rht_subch/base
+# The partition's views are its hand-off set (make handoff-subch). Another set, or
+# a scratch RTL list, can stand in for the committed inputs.
+TILE_ABSTRACT ?= $(TILE_ROOT)/build/handoff/rht_subch
 TILE_VERILOG_FILES ?=
 
 TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_BUILD) -f $(TILE_FLOW_HOME)/Makefile \
@@ -55,6 +55,8 @@ endef
 
 $(eval $(call TILE_STAMP,synth,$(TILE_SYNTH_INPUTS),FLOORPLAN))
 $(eval $(call TILE_STAMP,floorplan,$(TILE_FLOORPLAN_INPUTS),PLACEMENT))
+# Without views the stamps can't be taken: the default set is the partition's hand-off.
+$(TILE_STAMPS)/floorplan.md5 $(TILE_STAMPS)/cts.md5: $(TILE_ABSTRACT)/rht_subch.lef
 $(eval $(call TILE_STAMP,place,$(TILE_PLACE_INPUTS),CLOCK TREE))
 $(eval $(call TILE_STAMP,cts,$(TILE_CTS_INPUTS),GLOBAL ROUTE))
 $(eval $(call TILE_STAMP,grt,$(TILE_GRT_INPUTS),DETAILED ROUTE))
@@ -105,6 +107,17 @@ $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/eco.
 	$(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(TILE_DONT_USE)" do-6_report
 	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
 
+# ABSTRACT
+# The tile's views for the SoC, from the signed-off database (base, or eco when
+# the routed tile needs its ECO), one corner a session, from the SDC without
+# port drivers.
+TILE_FINAL_VARIANT ?= base
+TILE_FINAL_RESULTS := $(TILE_BUILD)/results/asap7/rht_tile/$(TILE_FINAL_VARIANT)
+$(TILE_FINAL_RESULTS)/rht_tile.lef: $(TILE_FINAL_RESULTS)/6_final.gds $(TILE_SCRIPTS)/write_abstract.tcl
+	$(foreach corner,slow fast typ,$(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(TILE_SCRIPTS)/write_abstract.tcl \
+		ABSTRACT_CORNER=$(corner) ABSTRACT_SDC_FILES=$(TILE_ROOT)/constraints/rht_tile_func.sdc \
+		ABSTRACT_TYP_LIBS=$(TILE_ABSTRACT)/rht_subch_typ.lib RUN_LOG_NAME_STEM=7_abstract_$(corner) &&) true
+
 # POWER SOURCES FOR SIGN-OFF
 # The bumps are modelled as points on the M9 straps that the floorplan's grid
 # puts under each pad, so the points follow the grid.
@@ -112,7 +125,7 @@ $(TILE_ROOT)/signoff/rht_tile.power.toml: $(TILE_RESULTS)/2_floorplan.odb $(TILE
 	TILE_POWER_ODB=$< TILE_POWER_TOML=$@ openroad -no_init -no_splash -exit $(TILE_SCRIPTS)/tile_power_sources.tcl
 
 # TARGETS
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-power-sources
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-abstract tile-power-sources
 .PHONY: tile-clean FORCE
 FORCE:
 
@@ -125,6 +138,7 @@ tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
 tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
+tile-abstract: $(TILE_FINAL_RESULTS)/rht_tile.lef
 tile-power-sources: $(TILE_ROOT)/signoff/rht_tile.power.toml
 
 tile-clean:

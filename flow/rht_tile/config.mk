@@ -16,8 +16,8 @@ export TILE_RTL = $(addprefix $(TILE_HOME)/rtl/, \
 	rht_tile.v)
 export SDC_FILE = $(TILE_HOME)/constraints/rht_tile_func.sdc
 
-# The partition is a hardened block, known to the tile only by the abstract of its own run.
-export TILE_ABSTRACT ?= $(TILE_HOME)/build/rht_subch/results/asap7/rht_subch/base
+# The partition is a hardened block, known to the tile only by its hand-off views.
+export TILE_ABSTRACT ?= $(TILE_HOME)/build/handoff/rht_subch
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/rht_subch.lef
 
 export ASAP7_USE_VT = RVT LVT
@@ -94,4 +94,4 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(TILE_SCRIPTS)/tile_final_report.tcl
 # The partition's layout comes with its abstract. A stand-in abstract without
 # one can only reach GDS with GDS_ALLOW_EMPTY naming rht_subch on the command line.
-export ADDITIONAL_GDS = $(wildcard $(TILE_ABSTRACT)/6_final.gds)
+export ADDITIONAL_GDS = $(wildcard $(TILE_ABSTRACT)/rht_subch.gds)
