@@ -16,8 +16,8 @@ export TILE_RTL = $(addprefix $(TILE_HOME)/rtl/, \
 	rht_tile.v)
 export SDC_FILE = $(TILE_HOME)/constraints/rht_tile_func.sdc
 
-# The partition is a hardened block, known to the tile only by its hand-off views.
-export TILE_ABSTRACT ?= $(TILE_HOME)/build/handoff/rht_subch
+# The partition is a hardened block, known to the tile only by the abstract of its own run.
+export TILE_ABSTRACT ?= $(TILE_HOME)/build/rht_subch/results/asap7/rht_subch/base
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/rht_subch.lef
 
 export ASAP7_USE_VT = RVT LVT
