@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 -include scripts/checks.mk
 -include scripts/flat.mk
 
-.PHONY: handoff handoff-subch handoff-tile signoff-subch own-checks-subch
+.PHONY: handoff handoff-subch handoff-tile signoff-subch own-checks-subch signoff-tile own-checks-tile
 .PHONY: help ci ci-function ci-function-tile ci-function-subch ci-subch ci-tile ci-fourstate model fourstate bench
 
 help:
@@ -21,7 +21,8 @@ help:
 	@echo "make bench       testbench on the RTL (signoff bench check, both levels)"
 	@echo "make model       Murphi models of the refresh protocol and the sub-bank pipeline"
 	@echo "make fourstate   four-state Icarus run of the tile"
-	@echo "make signoff-subch  partition to GDS and views, then signoff run and our own checks"
+	@echo "make signoff-subch  partition to GDS and views, then signoff run"
+	@echo "make signoff-tile   tile to GDS and views, then signoff run (after signoff-subch)"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC and pin order in build/handoff"
 
 # FUNCTION
@@ -65,6 +66,13 @@ signoff-subch: subch-abstract
 
 own-checks-subch: subch-abstract
 	$(MAKE) --no-print-directory -k check-dfm-subch check-slvt-subch scan-shift-subch
+
+# The tile's run needs the partition's own run, which its levels check reads.
+signoff-tile: tile-abstract handoff-subch
+	$(SIGNOFF) run signoff/rht_tile.toml -j $(NUM_CORES)
+
+own-checks-tile: tile-abstract
+	$(MAKE) --no-print-directory -k check-tile-floorplan check-dfm-tile check-slvt-tile scan-shift-tile check-ir-sum flat-timing
 
 # HAND-OFF VIEWS
 # Timing views come one corner a session from the SDC without port drivers. The

@@ -341,12 +341,18 @@ along the edges:
 - W = 5w + 6c and H = 2h + 3c. W = 2H then gives 5w = 4h, that is h = 1.25w.
 - With w = 120 um and c = 12 um as the first estimate, W = 672 um and H = 336 um.
 
-On the 0.192 um grid, with c = 62 steps (11.904 um, inside the 12 um limit), the
-tile is 670.464 x 335.232 um and stays 2:1. The notch starts at x = 446.976 um and
-y = 167.616 um, and the L covers 187,300 um². The upper row ends one channel
-short of the notch. That leaves a region of about 40 x 162 um at the upper left,
-beside the AXI pins, for the AXI slave, the register file, the event counters and
-the epoch timer. Config and events reach the partitions through pipeline
+The measured partition is 133.440 x 166.848 um (run subch-place-r4). With
+channels of at most 62 grid steps (11.904 um), the lower row needs W = 738.624 um
+and the side H = 369.408 um. H is rounded down to a multiple of 1.152 um, so that
+H/2, W and 2W/3 all stay on the 0.192 um grid, which gives W = 737.280 um and
+H = 368.640 um (271,790.9 um², of which the L covers 226,492.4 um²). What the
+partitions leave is spread in whole grid steps: five channels of 11.712 um and
+one of 11.520 um across the lower row, and 11.712, 11.712 and 11.520 um from the
+bottom up. Rounding up instead would have widened the last channels past 12 um.
+The notch starts at x = 491.520 um and y = 184.320 um. The upper row ends one
+channel short of the notch, which leaves a region 56 um wide at the upper left,
+beside the AXI pins, for the AXI slave, the register file, the event counters
+and the epoch timer. Config and events reach the partitions through pipeline
 registers in the channels.
 
 .. list-table::
@@ -359,43 +365,43 @@ registers in the channels.
      - Sub-channel
    * - L0
      - lower
-     - 11.904 to 131.712
-     - 11.904 to 161.664
+     - 11.712 to 145.152
+     - 11.712 to 178.560
      - 0
    * - U0
      - upper
-     - 51.840 to 171.648
-     - 173.568 to 323.328
+     - 56.064 to 189.504
+     - 190.272 to 357.120
      - 1
    * - L1
      - lower
-     - 143.616 to 263.424
-     - 11.904 to 161.664
+     - 156.864 to 290.304
+     - 11.712 to 178.560
      - 2
    * - U1
      - upper
-     - 183.552 to 303.360
-     - 173.568 to 323.328
+     - 201.216 to 334.656
+     - 190.272 to 357.120
      - 3
    * - L2
      - lower
-     - 275.328 to 395.136
-     - 11.904 to 161.664
+     - 302.016 to 435.456
+     - 11.712 to 178.560
      - 4
    * - U2
      - upper
-     - 315.264 to 435.072
-     - 173.568 to 323.328
+     - 346.368 to 479.808
+     - 190.272 to 357.120
      - 5
    * - L3
      - lower
-     - 407.040 to 526.848
-     - 11.904 to 161.664
+     - 447.168 to 580.608
+     - 11.712 to 178.560
      - 6
    * - L4
      - lower
-     - 538.752 to 658.560
-     - 11.904 to 161.664
+     - 592.320 to 725.760
+     - 11.712 to 178.560
      - 7
 
 All partitions are placed ``R0``. Slot origins and partition sizes are multiples of
@@ -403,8 +409,8 @@ All partitions are placed ``R0``. Slot origins and partition sizes are multiples
 (0.048 and 0.064 um). The pins of each copy then stay on the M5 and M7 tracks of
 the tile.
 
-The middle channel is centred on y = H/2. Under the notch only 5.952 um of it
-remains, and no tile logic is planned there.
+Under the notch only 5.760 um of the middle channel remains, and no tile logic is
+planned there.
 
 Sub-channels alternate between the rows. The link groups on the bottom edge can
 then stay in sub-channel order while each sits under its own partition. A group
