@@ -45,8 +45,13 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset port enters a two-flop synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["scan"]
-reason = "in shift the synchronizer flops take their scan inputs, so the reset ports reach no flop"
+# AXI4-Lite slave (interface specification, Registers)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words at offsets that are multiples of 4, and WSTRB selects the bytes"
