@@ -37,7 +37,7 @@ TILE_CTS_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_clock.tcl t
 	$(TILE_ROOT)/constraints/rht_tile_func.sdc $(TILE_ABSTRACT)/rht_subch_slow.lib
 TILE_GRT_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl)
 TILE_FINAL_INPUTS = $(TILE_SCRIPTS)/tile_final_report.tcl
-TILE_ECO_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_eco.tcl)
+TILE_ECO_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_eco.tcl eco_route.tcl)
 
 # STAGE STAMPS
 # A stamp changes only when the content of its stage's inputs does: its files

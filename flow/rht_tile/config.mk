@@ -16,8 +16,8 @@ export TILE_RTL = $(addprefix $(TILE_HOME)/rtl/, \
 	rht_tile.v)
 export SDC_FILE = $(TILE_HOME)/constraints/rht_tile_func.sdc
 
-# The partition is a hardened block, known to the tile only by the abstract of its own run.
-export TILE_ABSTRACT ?= $(TILE_HOME)/build/rht_subch/results/asap7/rht_subch/base
+# The partition is a hardened block, known to the tile only by its hand-off views.
+export TILE_ABSTRACT ?= $(TILE_HOME)/build/handoff/rht_subch
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/rht_subch.lef
 
 export ASAP7_USE_VT = RVT LVT
@@ -26,7 +26,9 @@ export ASAP7_USE_VT = RVT LVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/rht_subch_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/rht_subch_fast.lib
-export SETUP_SLACK_MARGIN = 0
+# Setup repair keeps 20 ps in hand: the event links across the partitions lost
+# 33 ps from global route to the routed tile in run tile-route-2.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
 # SYNTHESIS

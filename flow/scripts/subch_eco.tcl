@@ -66,41 +66,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
-proc subch_eco_unroute {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-subch_eco_unroute [dict values $touched]
+source $::env(SUBCH_SCRIPTS)/eco_route.tcl
+eco_unroute [dict values $touched]
 puts "subch_eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# A pin that loses its access point (DRT-1231) stops the router, on nets that the
-# ECO did not touch too. That cell's nets are then routed afresh, up to three times.
-for {set attempt 1} {1} {incr attempt} {
-    set route_log ""
-    set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args -verbose 1]
-    if {![catch {tee -variable route_log $route_command} message]} {
-        break
-    }
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
-        error $message
-    }
-    set inst [$block findInst $inst_name]
-    subch_eco_unroute [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] ? [continue] : [$iterm getNet]}}]
-    puts "subch_eco: routing again after DRT-1231 at $inst_name"
-}
-if {![design_is_routed]} {
-    error "subch_eco: the design has unrouted nets"
-}
+eco_detailed_route subch_eco
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -88,20 +88,12 @@ foreach net [$block getNets] {
         dict set touched $net 1
     }
 }
-foreach net [dict keys $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+source $::env(TILE_SCRIPTS)/eco_route.tcl
+eco_unroute [dict keys $touched]
 puts "tile_eco: $changed_cells cells new, moved or resized, $removed removed, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {![design_is_routed]} {
-    error "tile_eco: nets are left unrouted"
-}
+eco_detailed_route tile_eco
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -35,8 +35,11 @@ add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid tile -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
     -offset $m7_offset -starts_with POWER
-add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid tile -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+# M8 and M9 straps are near the deck's 2 um width limit and twice as dense as
+# first planned: with 1.6 um every 12.5 um, the drop from the bumps to the
+# partitions' centres read 2.9% on VDD and 3.7% on VSS (trial run tile-route-2).
+add_pdn_stripe -grid tile -layer M8 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid tile -layer M9 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 2.0
 
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

@@ -10,10 +10,12 @@ set dbu [$block getDbUnitsPerMicron]
 # BUMPS
 # Each rail has a bump every 50 um in both directions, VSS offset from VDD by
 # half a pitch each way. A bump counts where its centre lies on the tile and
-# off the notch.
+# off the notch. The array starts a quarter pitch in, so that both rails land
+# about as many bumps on each partition: from half a pitch in, the lower left
+# partition had 12 VDD bumps and 6 VSS bumps over it.
 set pitch 50.0
 set pad 16.0
-set offsets {VDD {25.0 25.0} VSS {50.0 50.0}}
+set offsets {VDD {12.5 12.5} VSS {37.5 37.5}}
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
