@@ -42,11 +42,12 @@ set ::tile_clock_tolerance 6.0
 set ::tile_clock_reset_lead 30.0
 
 # PARTITION INSERTION DELAY
-# The partition's Liberty view gives the earliest and latest latency from its
-# clock pin to its registers as clock tree paths. The tile's registers are
-# balanced to the middle of that range, which keeps the flat skew nearest the
-# partition's own.
-proc tile_clock_internal_latency {lib_file} {
+# The partition's flops sit TILE_PARTITION_FLOP_LATENCY (earliest and latest,
+# in ps at the slow corner) behind its clock pin. Its Liberty view cannot give
+# the earliest, since its min_clock_tree_path is an SRAM clock pin, so the
+# latest is only checked against the view's max_clock_tree_path, which catches
+# a figure left over from an older partition run.
+proc tile_clock_tree_path {lib_file side} {
     set file [open $lib_file]
     set text [read $file]
     close $file
@@ -63,20 +64,29 @@ proc tile_clock_internal_latency {lib_file} {
         set end [lindex $next 0]
     }
     set pin_text [string range $text $start $end]
-    set latency {}
-    foreach side {min max} {
-        if {![regexp -indices "timing_type\\s*:\\s*\"?${side}_clock_tree_path" $pin_text found] ||
-            ![regexp -start [lindex $found 1] {values\s*\(\s*"?([-0-9.eE+]+)} $pin_text -> value]} {
-            error "tile_clock: $lib_file gives no ${side}_clock_tree_path on clk, so the partition latency is unknown"
-        }
-        dict set latency $side [expr {$value * $scale}]
+    if {![regexp -indices "timing_type\\s*:\\s*\"?${side}_clock_tree_path" $pin_text found] ||
+        ![regexp -start [lindex $found 1] {values\s*\(\s*"?([-0-9.eE+]+)} $pin_text -> value]} {
+        error "tile_clock: $lib_file gives no ${side}_clock_tree_path on clk"
     }
-    return $latency
+    return [expr {$value * $scale}]
 }
-set latency [tile_clock_internal_latency [lindex [glob $::env(TILE_ABSTRACT)/rht_subch_slow.lib] 0]]
-set ::tile_clock_partition_latency [expr {([dict get $latency min] + [dict get $latency max]) / 2.0}]
-puts [format "tile_clock: partition clock latency %.1f to %.1f ps, balanced to %.1f ps" \
-    [dict get $latency min] [dict get $latency max] $::tile_clock_partition_latency]
+if {![info exists ::env(TILE_PARTITION_FLOP_LATENCY)] || [llength $::env(TILE_PARTITION_FLOP_LATENCY)] != 2} {
+    error "tile_clock: TILE_PARTITION_FLOP_LATENCY must give the earliest and latest partition flop behind its clock pin"
+}
+lassign $::env(TILE_PARTITION_FLOP_LATENCY) ::tile_clock_partition_early ::tile_clock_partition_late
+set liberty_late [tile_clock_tree_path [lindex [glob $::env(TILE_ABSTRACT)/rht_subch_slow.lib] 0] max]
+if {abs($liberty_late - $::tile_clock_partition_late) > 10.0} {
+    error [format "tile_clock: the partition's latest flop is %.1f ps behind its pin by its Liberty view, not %.1f ps, so TILE_PARTITION_FLOP_LATENCY is stale" \
+        $liberty_late $::tile_clock_partition_late]
+}
+puts [format "tile_clock: partition flops %.1f to %.1f ps behind the clock pin (Liberty view %.1f ps)" \
+    $::tile_clock_partition_early $::tile_clock_partition_late $liberty_late]
+
+# Limits of the flat tile in ps, nominal at the slow corner. The margin covers
+# the difference between placement estimates and extracted wires.
+set ::tile_clock_insertion_limit 600.0
+set ::tile_clock_skew_limit 100.0
+set ::tile_clock_margin 25.0
 
 # LEGAL SPOTS
 # Buffers are dropped at the nearest row, never on a partition or in the notch.
@@ -86,8 +96,7 @@ foreach row [$block getRows] {
     lappend ::tile_clock_rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
 }
 
-proc tile_clock_place {inst x y} {
-    set width [[$inst getMaster] getWidth]
+proc tile_clock_spot {width x y} {
     set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
     set site_width [$site getWidth]
     set best {}
@@ -103,7 +112,11 @@ proc tile_clock_place {inst x y} {
             set best [list $spot_x $bottom $orient]
         }
     }
-    lassign $best spot_x spot_y orient
+    return $best
+}
+
+proc tile_clock_place {inst x y} {
+    lassign [tile_clock_spot [[$inst getMaster] getWidth] $x $y] spot_x spot_y orient
     $inst setOrient $orient
     $inst setLocation $spot_x $spot_y
     $inst setPlacementStatus PLACED
@@ -189,22 +202,97 @@ proc tile_clock_node {inst children kind} {
     dict set ::tile_clock_nodes $inst [dict create children $children kind $kind pads {}]
 }
 
-# Drive each child from the net, with repeaters on a long way to it.
+# OBSTACLES
+# M6 is blocked over the partitions, so a trunk crosses a partition only
+# vertically on M7, and nothing crosses the notch. A wire drawn straight
+# across a partition was routed around it on M6 and M7 and came out at four
+# times the estimated delay.
+set ::tile_clock_obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::tile_clock_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] partition]
+    }
+}
+set die [$block getDieArea]
+lappend ::tile_clock_obstacles [list [expr {[$die xMin] + 2 * [$die dx] / 3}] [expr {[$die yMin] + [$die dy] / 2}] [$die xMax] [$die yMax] notch]
+
+proc tile_clock_blocked {x1 y1 x2 y2} {
+    set left [expr {min($x1, $x2)}]
+    set right [expr {max($x1, $x2)}]
+    set bottom [expr {min($y1, $y2)}]
+    set top [expr {max($y1, $y2)}]
+    foreach obstacle $::tile_clock_obstacles {
+        lassign $obstacle xl yl xh yh kind
+        if {$kind eq "partition" && $x1 == $x2} continue
+        if {$right > $xl && $left < $xh && $top > $yl && $bottom < $yh} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The way from a driver to a child: an L where its legs are free, otherwise a
+# detour whose horizontal leg runs in the nearest free channel.
+proc tile_clock_way {x0 y0 x y} {
+    set margin [expr {6 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set levels [list $y0 $y]
+    foreach obstacle $::tile_clock_obstacles {
+        lappend levels [expr {[lindex $obstacle 1] - $margin}] [expr {[lindex $obstacle 3] + $margin}]
+    }
+    set best {}
+    set best_length -1
+    foreach level $levels {
+        if {[tile_clock_blocked $x0 $y0 $x0 $level] || [tile_clock_blocked $x0 $level $x $level] || [tile_clock_blocked $x $level $x $y]} continue
+        set length [expr {abs($y0 - $level) + abs($x - $x0) + abs($y - $level)}]
+        if {$best_length < 0 || $length < $best_length} {
+            set best_length $length
+            set best [list [list $x0 $y0] [list $x0 $level] [list $x $level] [list $x $y]]
+        }
+    }
+    if {$best_length < 0} {
+        return [list [list $x0 $y0] [list $x $y0] [list $x $y]]
+    }
+    return $best
+}
+
+# The point at a distance along a way.
+proc tile_clock_along {way distance} {
+    lassign [lindex $way 0] x y
+    foreach corner [lrange $way 1 end] {
+        lassign $corner cx cy
+        set step [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$step >= $distance && $step > 0} {
+            set fraction [expr {double($distance) / $step}]
+            return [list [expr {round($x + ($cx - $x) * $fraction)}] [expr {round($y + ($cy - $y) * $fraction)}]]
+        }
+        set distance [expr {$distance - $step}]
+        lassign $corner x y
+    }
+    return [list $x $y]
+}
+
+# Drive each child from the net, with repeaters at even spacing along its way.
 proc tile_clock_connect {prefix net driver_xy children} {
-    lassign $driver_xy x0 y0
     set limit [expr {round($::tile_clock_repeat * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set nodes {}
+    lassign $driver_xy x0 y0
     foreach child $children {
         lassign $child x y iterm node
-        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-        set stages [expr {int(ceil(double($distance) / $limit)) - 1}]
+        set way [tile_clock_way $x0 $y0 $x $y]
+        set length 0
+        for {set k 1} {$k < [llength $way]} {incr k} {
+            lassign [lindex $way $k-1] xa ya
+            lassign [lindex $way $k] xb yb
+            set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+        }
+        set stages [expr {int(ceil(double($length) / $limit)) - 1}]
         set feed $net
         set chain {}
         for {set k 1} {$k <= $stages} {incr k} {
-            set fraction [expr {double($k) / ($stages + 1)}]
+            lassign [tile_clock_along $way [expr {$length * $k / ($stages + 1)}]] rx ry
             set name "${prefix}_rep[incr ::tile_clock_count]"
-            set repeater [tile_clock_buffer $name $::tile_clock_trunk \
-                [expr {round($x0 + ($x - $x0) * $fraction)}] [expr {round($y0 + ($y - $y0) * $fraction)}]]
+            set repeater [tile_clock_buffer $name $::tile_clock_trunk $rx $ry]
             [$repeater findITerm A] connect $feed
             set feed [tile_clock_net "${name}_net"]
             [$repeater findITerm Y] connect $feed
@@ -264,7 +352,9 @@ proc tile_clock_tree {prefix from taps} {
         set child [tile_clock_tree $prefix [list $x $y] $group]
         lappend children [list {*}[tile_clock_centre [$child findITerm A]] [$child findITerm A] $child]
     }
-    tile_clock_node $buffer [tile_clock_connect $name $net [list $x $y] $children] trunk
+    # The node may stand well away from its spot after legalizing, so the
+    # wires to its children are measured from where it stands.
+    tile_clock_node $buffer [tile_clock_connect $name $net [tile_clock_centre [$buffer findITerm Y]] $children] trunk
     return $buffer
 }
 
@@ -419,14 +509,16 @@ foreach iterm [dict get $clock_sinks clk partitions] {
 }
 
 # BRANCHES
-# clk has two branches from its port: the partitions, and the tile's own
-# registers, which must arrive later by the partition's latency. axi_clk has
-# one. The port drives the top node of each branch directly.
+# clk has two branches from its port: the partition pins, and the tile's own
+# registers, which must arrive later by about the partition's latency. axi_clk
+# has one. The port drives the top node of each branch directly.
 set clk [dict get $clock_sinks clk]
 set from [tile_clock_centre_bterm [$block findBTerm clk]]
 set branches {}
+set partition_top ""
 if {[llength $partition_taps]} {
-    dict lappend branches clk [tile_clock_tree clktree_clk_part $from $partition_taps]
+    set partition_top [tile_clock_tree clktree_clk_part $from $partition_taps]
+    dict lappend branches clk $partition_top
 }
 dict lappend branches clk [tile_clock_tree clktree_clk_tile $from \
     [tile_clock_leaf_taps clktree_clk [dict get $clk flops] [dict get $clk gates]]]
@@ -443,33 +535,47 @@ detailed_placement
 puts "tile_clock: [dict size $::tile_clock_nodes] tree nodes placed"
 
 # MEASUREMENT
-# Latency of a register pin in ps: the latest rising arrival at any corner,
-# with the partition's latency added at its clock pin.
+# Latency of a register pin in ps: midway between the early and late rising
+# arrival at the slowest corner, as the flat timing and the sign-off measure
+# it. A partition pin is measured at the pin itself.
 proc tile_clock_arrival {iterm} {
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {[llength $pin] != 1} {
         error "tile_clock: no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set vertex [lindex [$pin vertices] 0]
+    set early {}
+    set late {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![string match "*(clock prop)*" [$path tag]]} continue
+            if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} {
+                error "tile_clock: cannot read the corner of path tag [$path tag]"
+            }
+            set time [expr {[$path arrival] * 1e12}]
+            if {$side eq "min"} {
+                dict set early $corner [expr {[dict exists $early $corner] ? min($time, [dict get $early $corner]) : $time}]
+            } else {
+                dict set late $corner [expr {[dict exists $late $corner] ? max($time, [dict get $late $corner]) : $time}]
+            }
+        }
+        $paths finish
+    }
     set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![string match "*(clock prop)*" [$path tag]]} continue
-        set time [expr {[$path arrival] * 1e12}]
-        if {$latest eq "" || $time > $latest} {
-            set latest $time
+    dict for {corner time} $late {
+        if {![dict exists $early $corner]} continue
+        set middle [expr {($time + [dict get $early $corner]) / 2.0}]
+        if {$latest eq "" || $middle > $latest} {
+            set latest $middle
         }
     }
-    $paths finish
     if {$latest eq ""} {
         error "tile_clock: no propagated clock reaches [[$iterm getInst] getName]"
     }
     if {[dict exists $::tile_clock_early $iterm]} {
         set latest [expr {$latest + [dict get $::tile_clock_early $iterm]}]
-    }
-    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
-        set latest [expr {$latest + $::tile_clock_partition_latency}]
     }
     return $latest
 }
@@ -660,36 +766,95 @@ proc tile_clock_balance {node target} {
     return $changed
 }
 
-proc tile_clock_report {label branches} {
-    set latest 0.0
-    dict for {port tops} $branches {
-        set ranges [lmap top $tops {tile_clock_measure $top}]
-        set low [tcl::mathfunc::min {*}[lmap range $ranges {lindex $range 0}]]
-        set high [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]
-        set latest [expr {max($latest, $high)}]
-        puts [format "tile_clock: %s %s latency %.1f to %.1f ps, skew %.1f ps" $label $port $low $high [expr {$high - $low}]]
-    }
-    return $latest
-}
-
-# The target is the latest register of the unpadded tree, which no pad can
-# make earlier. It stays fixed, so that rounding errors are taken back rather
-# than built upon.
-tile_clock_update
-set target [tile_clock_report unpadded $branches]
-for {set round 1} {$round <= 8} {incr round} {
-    set changed 0
+proc tile_clock_report {label branches partition_top} {
+    set found {}
     dict for {port tops} $branches {
         foreach top $tops {
-            incr changed [tile_clock_balance $top $target]
+            lassign [tile_clock_measure $top] low high
+            set kind [expr {$top eq $partition_top ? "partition pins" : "$port registers"}]
+            puts [format "tile_clock: %s %s latency %.1f to %.1f ps, skew %.1f ps" $label $kind $low $high [expr {$high - $low}]]
+            dict set found $top [list $low $high]
         }
+    }
+    return $found
+}
+
+# Flat figures expected from the tile's own registers and the partition pins.
+proc tile_clock_flat {label found partition_top} {
+    set low {}
+    set high {}
+    dict for {top range} $found {
+        if {$top eq $partition_top} {
+            lappend low [expr {[lindex $range 0] + $::tile_clock_partition_early}]
+            lappend high [expr {[lindex $range 1] + $::tile_clock_partition_late}]
+        } elseif {$top in [dict get $::tile_clock_branches clk]} {
+            lappend low [lindex $range 0]
+            lappend high [lindex $range 1]
+        }
+    }
+    set low [tcl::mathfunc::min {*}$low]
+    set high [tcl::mathfunc::max {*}$high]
+    puts [format "tile_clock: %s flat clk flops %.1f to %.1f ps, insertion %.1f ps, skew %.1f ps" \
+        $label $low $high $high [expr {$high - $low}]]
+}
+
+# TARGETS
+# No pad can make a register earlier, so the tile's registers are balanced to
+# the latest of them in the unpadded tree, axi_clk with clk since data crosses
+# between the two with no synchronizer. The partition pins go where the
+# middle of the partition's flops meets the tile's registers, but no later
+# than the insertion limit allows. Targets stay fixed, so that rounding errors
+# are taken back rather than built upon.
+set ::tile_clock_branches $branches
+tile_clock_update
+set found [tile_clock_report unpadded $branches $partition_top]
+set tile_latest 0.0
+dict for {top range} $found {
+    if {$top ne $partition_top} {
+        set tile_latest [expr {max($tile_latest, [lindex $range 1])}]
+    }
+}
+set targets {}
+dict for {top range} $found {
+    dict set targets $top $tile_latest
+}
+if {$partition_top ne ""} {
+    set middle [expr {($::tile_clock_partition_early + $::tile_clock_partition_late) / 2.0}]
+    set allowed [expr {$::tile_clock_insertion_limit - $::tile_clock_partition_late - $::tile_clock_margin}]
+    set pin_target [expr {min($tile_latest - $middle, $allowed)}]
+    set pin_latest [lindex [dict get $found $partition_top] 1]
+    if {$pin_target < $pin_latest} {
+        puts [format "tile_clock: the partition pins arrive at %.1f ps unpadded, later than the %.1f ps wanted" $pin_latest $pin_target]
+        set pin_target $pin_latest
+    }
+    dict set targets $partition_top $pin_target
+    # Registers that the tree reaches early are padded to the middle of the
+    # partition's flops, so that both levels share one spread.
+    set tile_latest [expr {max($tile_latest, $pin_target + $middle)}]
+    dict for {top range} $found {
+        if {$top ne $partition_top} {
+            dict set targets $top $tile_latest
+        }
+    }
+    set spread [expr {max($tile_latest, $pin_target + $::tile_clock_partition_late) - min($tile_latest, $pin_target + $::tile_clock_partition_early)}]
+    puts [format "tile_clock: registers balanced to %.1f ps, partition pins to %.1f ps, which gives a flat skew of about %.1f ps" \
+        $tile_latest $pin_target $spread]
+    if {$spread > $::tile_clock_skew_limit - $::tile_clock_margin} {
+        puts "tile_clock: the tile's registers arrive too late for the partitions' flops to stay within the skew limit"
+    }
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+    set changed 0
+    dict for {top target} $targets {
+        incr changed [tile_clock_balance $top $target]
     }
     puts "tile_clock: round $round, $changed pad chains rebuilt"
     if {!$changed} break
     detailed_placement
     tile_clock_update
     tile_clock_learn_pad_delays
-    tile_clock_report "round $round" $branches
+    tile_clock_flat "round $round" [tile_clock_report "round $round" $branches $partition_top] $partition_top
 }
 dict for {node data} $::tile_clock_nodes {
     foreach pad [dict get $data pads] {

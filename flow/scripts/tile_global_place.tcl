@@ -94,4 +94,83 @@ foreach inst [$block getInsts] {
     puts "tile_global_place: $moved event registers and gates of [$inst getName] moved below its event pins"
 }
 
+# SECOND EVENT STAGE
+# The second register of each event, with the gates between the two stages, goes
+# 55% of the way from the first register to the counter logic that it feeds, on
+# the nearest row. Global placement put it beside the counters, which left the
+# whole crossing of the tile, about 850 um from the far partition, to the first
+# stage (-31 ps at SS in run tile-route-2).
+proc tile_event_forward {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return [list {} $inst]
+        }
+        if {$depth >= 3} continue
+        foreach other [$inst getITerms] {
+            if {![$other isOutputSignal]} continue
+            lassign [tile_event_forward [$other getNet] [expr {$depth + 1}]] gates register
+            if {$register ne ""} {
+                return [list [linsert $gates 0 $inst] $register]
+            }
+        }
+    }
+    return [list {} ""]
+}
+
+proc tile_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "tile_global_place: [$inst getName] drives no net"
+}
+
+# The nearest legal spot on any row, so that legalization need not travel
+proc tile_nearest_spot {block x y width} {
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] - [$box xMin] < $width} continue
+        set spot_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set distance [expr {abs($spot_x - $x) + abs([$box yMin] - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $spot_x [$box yMin]]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+set stage2_moved 0
+foreach inst [$block getInsts] {
+    if {![string match *stage1_events* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lassign [tile_event_forward [tile_output_net $inst] 0] gates stage2
+    if {$stage2 eq "" || ![string match *stage2_events* [$stage2 getName]]} {
+        error "tile_global_place: no second event register behind [$inst getName]"
+    }
+    set load_x 0
+    set load_y 0
+    set loads 0
+    foreach iterm [[tile_output_net $stage2] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
+        incr loads
+    }
+    if {!$loads} {
+        error "tile_global_place: [$stage2 getName] has no load"
+    }
+    lassign [$inst getLocation] first_x first_y
+    set x [expr {round($first_x + 0.55 * ($load_x / double($loads) - $first_x))}]
+    set y [expr {round($first_y + 0.55 * ($load_y / double($loads) - $first_y))}]
+    foreach cell [concat $gates [list $stage2]] {
+        $cell setLocation {*}[tile_nearest_spot $block $x $y [[$cell getMaster] getWidth]]
+    }
+    incr stage2_moved
+}
+puts "tile_global_place: $stage2_moved second-stage event registers moved between the first stage and the counters"
+
 source $::env(TILE_SCRIPTS)/tile_scan_stitch.tcl

@@ -38,8 +38,10 @@ buffer.
    * - eco-5
      - as eco-4, with the command passed as a list
      - the third pass hit DRT-1231 on the same pin again, after 57 minutes; the
-       retry unrouted that flop's nets and started the router again, which was
-       still in its first pass when the session ended
+       retry unrouted that flop's nets and routed again for 67 minutes, but 311
+       markers (M1 and M2 spacing between clock nets and the rails, 90 and 176)
+       stayed from the second pass to the 64th. The script wrote that database
+       all the same, so it was not used
 
 The pin is the scan input of an RVT ``SDFHx1`` in channel A that no ECO run
 changed. Before the next attempt it should be checked whether the flop can reach
@@ -50,3 +52,8 @@ In every run the first pass of the router reported 1,400 to 1,650 markers
 although only a few nets had changed, and took about 25 minutes at 8 threads on
 a loaded machine. The pass count and time are those of a full route, which is
 what makes each attempt cost most of an hour.
+
+Since then the routing of both levels' ECOs is in ``eco_route.tcl``, which
+retries after DRT-1231 as eco-5 did and stops with an error when the router
+leaves any marker. The partition's misses were closed in the flow instead (run
+route-2, record subch-route-2), so no partition ECO was needed.
