@@ -497,6 +497,20 @@ inputs then needs few buffers, and the read path, which starts the S1 loop, gain
 the same time. A leaf net of the ungated tree clocked the SRAM 110 ps after those
 registers at FF instead (run cts-1).
 
+The tile's tree is built by our own script before the stock step, which then
+finds the clock nets buffered. It reads each latency as flat timing does, midway
+between early and late arrival at SS. The partition's flops sit 225 to 279 ps
+behind its clock pin (flat timing of run route-1), so the partition pins are
+reached by 296 ps at most (600 ps less 279 ps and 25 ps of margin), and the
+tile's registers are balanced to the middle of the partition's flops, or to the
+latest unpadded tile register if that is later. The Liberty view's minimum
+clock tree path (172.8 ps) is an SRAM clock pin and is not used. Repeaters are
+spaced evenly along a way that crosses no partition, since M6 is blocked over
+the partitions and a straight M6 wire across one routed at twice its estimated
+delay. On the tile's placement with global-route parasitics this gave 586.8 ps of
+insertion and 72.4 ps of flat flop skew, against 630.7 ps and 92.5 ps for the
+first version of the script, which balanced to the Liberty's range.
+
 Port budgets
 ------------
 
@@ -597,28 +611,39 @@ below is an estimate.
    * - tile
      - M8
      - horizontal
-     - 1.6
-     - 12.5
+     - 1.8
+     - 6.25
      - mesh
    * - tile
      - M9
      - vertical
-     - 1.6
-     - 12.5
+     - 1.8
+     - 6.25
      - mesh and bump landing
 
 The channels of the tile carry the same M1, M2, M5 and M6 grid as a partition.
 
-The SoC feeds the tile from bumps on M9 at a 50 um pitch for each rail. For
-sign-off, each bump is modelled as source points on the M9 straps under its
-16 um pad. The straps of one rail are 12.5 um apart, less than the pad, so a
-pad lands on at least one strap of its rail wherever the SoC puts it.
+The SoC feeds the tile from bumps on M9 at a 50 um pitch for each rail, VSS
+offset from VDD by half a pitch each way, and the array starts a quarter pitch
+from the lower left corner. For sign-off, each bump is modelled as source points
+on the M9 straps under its 16 um pad. The straps of one rail are 6.25 um apart,
+less than the pad, so a pad lands on two or three straps of its rail wherever the
+SoC puts it.
+
+The first grid had 1.6 um straps every 12.5 um on M8 and M9 and the bump array
+half a pitch in. On the first routed tile (run tile-route-2) sign-off read 2.9%
+on VDD and 3.7% on VSS, with the worst points at the centres of the lower
+partitions, against the 2.5% share. The sheet model below had assumed an even
+load, where a partition draws 2.6 W/mm², and with the array half a pitch in the
+lower left partition had 12 VDD bumps over it but only 6 VSS bumps. The straps
+were then widened to 1.8 um, under the deck's 2 um limit, at twice the density,
+and the array was moved a quarter pitch in.
 
 M7 straps are single-track wires on unreserved tracks, because every fourth M7
 track is reserved. VDD is on track 32k + 2 and VSS on 32k + 18, counted from the
 first M7 track of the tile, which takes 2 of each 32 tracks.
 
-The drop estimate, for each rail at 3.9 uA/um²:
+The first estimate of the drop, for each rail at 3.9 uA/um² on the first grid:
 
 .. list-table::
    :header-rows: 1
