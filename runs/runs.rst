@@ -92,13 +92,24 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
    * - eco-1 to eco-5
      - rht_subch
      - b7525ff to 9de2025
-     - ECO on route-1; eco-2, eco-3 and eco-5 met DRT-1231 in routing
+     - ECO on route-1; eco-2, eco-3 and eco-5 met DRT-1231 in routing, eco-5
+       ended with 311 markers
      - +12.35 (flow's view, before routing)
      -
      -
      -
+     - 311 (eco-5)
      -
-     -
+   * - route-2
+     - rht_subch
+     - a5bf633
+     - GDS, full sign-off run: SIGNOFF PASS
+     - +17.9
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 22,264 die, 6,486 cells
    * - tile-cts-8
      - rht_tile
      - 0515380 flow, routed partition's views

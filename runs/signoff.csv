@@ -1,15 +1,15 @@
 name,figure,value
 rht_subch,bench_act_rate_permille,500
 rht_subch,bench_act_to_refresh_cycles,9
-rht_subch,cell_area_um2,6479.56
+rht_subch,cell_area_um2,6486.41
 rht_subch,core_area_um2,21585.4
 rht_subch,die_area_um2,22264.2
 rht_subch,excepted_endpoints,0
 rht_subch,exceptions,2
-rht_subch,hold_slack_ns,0.003342
+rht_subch,hold_slack_ns,0.002902
 rht_subch,period_ns,1.111
-rht_subch,power_mw,58.75
-rht_subch,setup_slack_ns,-0.016029
+rht_subch,power_mw,58.7736
+rht_subch,setup_slack_ns,0.017948
 rht_subch,synth_cells,43721
 rht_subch,timed_endpoints,26094
-rht_subch,wire_length_um,299605
+rht_subch,wire_length_um,299719
