@@ -102,6 +102,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/final.md
 # own variant, which then gets the final report and GDS again.
 TILE_ECO_RESULTS := $(TILE_BUILD)/results/asap7/rht_tile/eco
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/eco.md5
+	mkdir -p $(TILE_ECO_RESULTS)
 	$(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(TILE_DONT_USE)" run \
 		RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(TILE_DONT_USE)" do-6_report

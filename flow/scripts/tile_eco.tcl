@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+source $::env(TILE_SCRIPTS)/dfm_padding.tcl
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
