@@ -19,8 +19,6 @@ proc eco_detailed_route {prefix} {
     set route_args {}
     append_env_var route_args dbProcessNode -db_process_node 1
     append_env_var route_args OR_SEED -or_seed 1
-    append_env_var route_args MIN_ROUTING_LAYER -bottom_routing_layer 1
-    append_env_var route_args MAX_ROUTING_LAYER -top_routing_layer 1
     for {set attempt 1} {1} {incr attempt} {
         set route_log ""
         set route_command [list detailed_route -output_drc $report {*}$route_args -verbose 1]

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
-source $::env(SUBCH_SCRIPTS)/dfm_padding.tcl
+source $::env(SUBCH_SCRIPTS)/subch_route_layers.tcl
 set block [ord::get_db_block]
 
 # CONSTRAINTS AND PARASITICS OF THE ROUTED BLOCK
