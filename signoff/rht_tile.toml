@@ -5,11 +5,12 @@ related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 subch_views = "build/handoff/rht_subch"
+variant = "base"                # -D variant=eco judges the ECO's database
 
 [files]
 synth = "build/rht_tile/results/asap7/rht_tile/base/1_2_yosys.v"
-odb = "build/rht_tile/results/asap7/rht_tile/base/6_final.odb"
-gds = "build/rht_tile/results/asap7/rht_tile/base/6_final.gds"
+odb = "build/rht_tile/results/asap7/rht_tile/$variant/6_final.odb"
+gds = "build/rht_tile/results/asap7/rht_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
