@@ -148,9 +148,11 @@ Supply
 ------
 
 The tile takes VDD and VSS from bumps on M9 at a 50 um pitch for each rail, with
-16 um pads. Its M9 straps are 1.6 um wide, and those of one rail are 12.5 um
-apart, so each pad lands on at least one strap of its rail wherever the bump
-grid falls. The static drop is budgeted at 2.5% in the tile and 0.5% in each
+16 um pads, VSS offset from VDD by half a pitch each way. Its M8 and M9 straps
+are 1.8 um wide, and those of one rail are 6.25 um apart, so each pad lands on
+two or three straps of its rail wherever the bump grid falls. Sign-off modelled
+the bumps with the array starting 12.5 um from the lower left corner (run
+tile-route-3: 1.42% on VDD and 1.84% on VSS in the tile). The static drop is budgeted at 2.5% in the tile and 0.5% in each
 partition, for 3% in all, with 3 mW for each of the 64 SRAMs. That budget holds
 only with bumps on this pitch. A wider pitch must be checked again with the
 tile's power grid.
@@ -167,8 +169,9 @@ stage. The order and length of each chain come with the netlist.
 Hand-off views
 --------------
 
-The Makefile builds all views from the routed databases of a full build. None of
-them has been built yet.
+``make handoff`` builds all views in ``build/handoff`` from the routed databases
+of a full build. The set of run route-2 (partition) and run tile-route-3 (tile)
+was built this way; the tile views come from the routed tile before its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +200,10 @@ them has been built yet.
      - ``rht_subch``, ``rht_tile``
      - Functional and scan shift modes.
    * - Pin order
-     - ``rht_tile``
+     - ``rht_subch``, ``rht_tile``
      - Edge, layer and position of each pin.
    * - Compliance reports
      - ``rht_subch``, ``rht_tile``
      - Unpadded instances, wire on reserved M7 tracks, and clock trunk wire off
-       its layers, each 0.
+       its layers, each to be 0 (``make check-dfm-subch``, ``check-dfm-tile``).
+       The last is 71.9 um in the partition and 440.7 um in the tile today.

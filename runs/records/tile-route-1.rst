@@ -123,3 +123,42 @@ routing 30 (5,116, 512, 150 and 0 markers) and the final report 9.
 
 The routed tile has 329,887 um of wire and 229,440 vias. The design area is
 182,316 um² of cells and macros (68% of the core).
+
+ECO, run tile-eco-1
+-------------------
+
+``make tile-eco`` on the routed database of tile-route-3 (``tile_eco.tcl``, 4
+threads, 47 minutes with the final report and GDS). The round read the flow's
+SPEF for each corner, fixed 17 slew violations with 11 buffers, resized 4 cells
+for setup (the repair could not buffer the event repeaters' nets, RSZ-0075),
+added 201 hold buffers, legalized only new and resized cells with every other
+cell locked and padded, and routed the 424 nets that changed again. The router
+went 1,140, 19, 16 and 0 markers. A first start stopped before routing because
+``detailed_route`` no longer takes ``-bottom_routing_layer`` (DRT-0509).
+
+``signoff run -D variant=eco --only slack,electrical,clocks,routing`` on the
+result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tile-route-3
+     - tile-eco-1
+   * - setup, func, SS
+     - -8.3 ps, 3 endpoints
+     - -13.1 ps, 5 endpoints, all second-stage event registers into counters
+   * - hold, TT and FF
+     - -0.4 ps and -10.2 ps (27 endpoints)
+     - met at every corner
+   * - slew over 320 ps at SS
+     - 43 pins, worst 442 ps
+     - 14 pins, worst 617 ps
+   * - routing
+     - pass
+     - pass
+
+The ECO closes hold but leaves the event links, whose repeaters cannot stand
+over the partitions they cross, slightly worse in setup and with fewer but
+slower slew misses. The full sign-off run stands on tile-route-3; the ECO
+database is not taken further.
