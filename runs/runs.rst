@@ -120,6 +120,37 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
      -
      -
      - 273,490 die box
+   * - tile-route-2
+     - rht_tile
+     - a5bf633, partition views of route-1
+     - GDS, trial sign-off without bench, coverage and mutants, DRC stopped at
+       61 of 548 windows
+     - -31.2
+     - -51
+     - -25.2
+     - 0
+     - 30 markers of V7.M7.EN.1 in 61 windows
+     - 271,791 die
+   * - tile-route-3
+     - rht_tile
+     - 4632bed, partition views of route-2
+     - GDS, full sign-off run: SIGNOFF FAIL (drc, slack, electrical), 26 checks pass
+     - -8.3
+     - -16.7
+     - -10.2
+     - 0
+     - 18 (M4.S.2, 548 of 2,738 windows)
+     - 271,791 die
+   * - tile-eco-1
+     - rht_tile
+     - 86330ba
+     - ECO on tile-route-3, sign-off of slack, electrical, clocks and routing
+     - -13.1
+     - -31.6
+     - met
+     -
+     - 0 router markers
+     -
 
 Protocol models
 ---------------

@@ -162,3 +162,59 @@ The ECO closes hold but leaves the event links, whose repeaters cannot stand
 over the partitions they cross, slightly worse in setup and with fewer but
 slower slew misses. The full sign-off run stands on tile-route-3; the ECO
 database is not taken further.
+
+Sign-off of tile-route-3
+------------------------
+
+``signoff run signoff/rht_tile.toml -j 10 --record`` took 90 minutes, 64 of them
+in DRC on 548 of the die's 2,738 windows, beside the ECO and flat timing. It
+ended in SIGNOFF FAIL: 26 checks passed, and drc, slack and electrical failed.
+The pending rows for slack and electrical were written while the run was in
+progress, and the DRC markers were new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup SS -8.3 ps (3 endpoints, TNS -16.7 ps), TT +166.2, FF +270.8 ps;
+       hold SS +0.2, TT -0.4 ps (1 endpoint), FF -10.2 ps (27 endpoints, TNS
+       -97.2 ps); scan setup +580 ps at SS, hold as in func
+   * - electrical
+     - 43 pins over the 320 ps slew limit at SS, worst 442 ps, on event repeaters
+   * - drc
+     - 18 markers of M4.S.2 (40 nm horizontal M4 spacing), all at the left edge
+       of an SRAM inside partition copies 1 and 6 (x 49.76 um in the partition),
+       where the partition's wires reach the SRAM's M4 pins; 300,289 markers in
+       17 rules that stock blocks break too
+   * - ir
+     - 1.42% (9.96 mV) on VDD and 1.84% (12.9 mV) on VSS, from 1,170 and 641
+       source points
+   * - clocks
+     - mean arrival 544 ps on clk and 578 ps on axi_clk at SS, skew 74.2 ps among
+       the tile's own registers, port skew 40 ps, clock slew 38.3 ps
+   * - power
+     - 479.15 mW on the bench workload, 470.19 mW of it in the eight partitions
+   * - lvs, equiv, rtl, gatesim, crossings, levels
+     - pass; levels found the partition's own run passing on the same GDS
+   * - coverage, mutants
+     - 99.8% of lines and 99.0% of branches; 96.7% of 30 and 90% of 20 caught
+
+The tile's own checks on the same database: ``check_tile_floorplan`` passes
+(channels 11.712 and 11.520 um, notch empty, pins on their edges);
+``check_dfm`` finds 0 unpadded of 6,238 padded cells and no wire on reserved M7
+tracks, but 440.7 um of trunk wire off M6-M7 on 42 of 1,027 trunk nets, most of
+it M5 and M4 on the nets below the event counters' clock gates; ``check_slvt``
+0.00% SLVT; ``scan_shift.sh`` shifts all 36 chains (53,665 flops, 32 through the
+partitions, three of 1,340 and one of 181 in the tile) under Verilator;
+``check_ir_sum`` gives 1.77% on VDD and 2.19% on VSS for both levels together.
+
+Flat timing (``make flat-timing`` on both levels' sign-off netlists and SPEFs,
+41 minutes at 2 threads) reads setup -8.3 ps at SS, hold -2.2 ps at SS and
+-22.9 ps at FF (61 endpoints, tile config registers and ``scan_in`` ports into
+partition input registers), clk insertion 602.3 ps at a partition 0 register
+and flop skew 101.9 ps from the reset synchronizer's second stage, which is
+clocked 30 ps ahead on purpose. ``axi_clk`` reaches 582.8 ps with 8.6 ps of
+skew. The partition's Liberty view reads the same hold paths about 12 ps better
+than flat timing.
