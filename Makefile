@@ -92,11 +92,20 @@ define HANDOFF_COPY
 	cp constraints/$(2)_func.sdc constraints/$(2)_scan.sdc $(3)/
 	PIN_ORDER_ODB=$(1)/6_final.odb PIN_ORDER_OUT=$(3)/$(2)_pins.csv \
 		openroad -no_init -no_splash -exit scripts/pin_order.tcl
+	$(call HANDOFF_COMPLIANCE,$(1),$(2),$(3),$(4))
 	cp $(1)/$(2).lef $(3)/
 endef
 
+# The DFM compliance report goes with the views whatever its verdict, which
+# signoff/pending carries. It must have run to its last line.
+# $(1) results folder, $(2) design, $(3) hand-off folder, $(4) level
+define HANDOFF_COMPLIANCE
+	$(call CHECKS_DFM,$(1)/6_final.odb,$(4),$(3)/$(2)_compliance.tsv) > $(3)/$(2)_compliance.txt 2>&1 || true
+	grep -E '^check_dfm: (all items passed|[0-9]+ items failed)' $(3)/$(2)_compliance.txt
+endef
+
 $(HANDOFF)/rht_subch/rht_subch.lef: $(SUBCH_FINAL_RESULTS)/rht_subch.lef
-	$(call HANDOFF_COPY,$(SUBCH_FINAL_RESULTS),rht_subch,$(@D))
+	$(call HANDOFF_COPY,$(SUBCH_FINAL_RESULTS),rht_subch,$(@D),partition)
 
 $(HANDOFF)/rht_tile/rht_tile.lef: $(TILE_FINAL_RESULTS)/rht_tile.lef
-	$(call HANDOFF_COPY,$(TILE_FINAL_RESULTS),rht_tile,$(@D))
+	$(call HANDOFF_COPY,$(TILE_FINAL_RESULTS),rht_tile,$(@D),tile)

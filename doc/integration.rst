@@ -205,5 +205,5 @@ was built this way; the tile views come from the routed tile before its ECO.
    * - Compliance reports
      - ``rht_subch``, ``rht_tile``
      - Unpadded instances, wire on reserved M7 tracks, and clock trunk wire off
-       its layers, each to be 0 (``make check-dfm-subch``, ``check-dfm-tile``).
-       The last is 71.9 um in the partition and 440.7 um in the tile today.
+       its layers, each to be 0, with the per-net detail. The last is 71.9 um
+       in the partition and 440.7 um in the tile today.
