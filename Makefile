@@ -23,7 +23,7 @@ help:
 	@echo "make fourstate   four-state Icarus run of the tile"
 	@echo "make signoff-subch  partition to GDS and views, then signoff run"
 	@echo "make signoff-tile   tile to GDS and views, then signoff run (after signoff-subch)"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC and pin order in build/handoff"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and compliance in build/handoff"
 
 # FUNCTION
 bench:

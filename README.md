@@ -103,7 +103,7 @@ Other targets:
 | `make tile-final`, `tile-eco`, `tile-abstract` | the tile's flow (about 70 minutes at 6 threads), its scripted ECO and its views; they build the partition's hand-off first |
 | `make signoff-tile` | the full `signoff run` of the tile, which needs the partition's own run |
 | `make own-checks-tile` | tile floorplan, DFM compliance, SLVT share, scan shift of all 36 chains, summed IR drop and flat timing |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and DFM compliance report of both levels in `build/handoff` |
 | `make check-bad-cases`, `make scan-bad-cases`, `make flat-bad-cases` | our own checks on their planted faults, each of which must fail |
 | `make model` | the Murphi models; installs the Debian package rumur when it is missing |
 
