@@ -149,7 +149,9 @@ whose record is in ``runs/``. Runs not made yet are marked so.
        M7 straps.
      - static IR drop of both levels and their sum, in the first full sign-off
        run
-     - not run
+     - the first routed tile read 2.91% and 3.67% (tile-route-2); with 1.8 um
+       M8 and M9 straps every 6.25 um, 1.42% and 1.84% in the tile and 1.77%
+       and 2.19% summed with the partition's 0.349% (tile-route-3, route-2)
    * - R14
      - Upper-row slots at x = 52, 184 and 316 um are 1083.33, 3833.33 and
        6583.33 M5 pitches, so the pins of three copies sit 16 nm off the tracks
@@ -157,7 +159,8 @@ whose record is in ``runs/``. Runs not made yet are marked so.
      - medium
      - Slot origins and partition sizes on multiples of 0.192 um.
      - floorplan check in CI, global route of the tile
-     - floorplan check passes; tile global route not run on the real abstract
+     - floorplan check passes; the routed tile has 0 router markers and passes
+       sign-off's routing check (tile-route-3)
    * - R15
      - A refreshed row inherits the floor again. The clear of a flagged ACT
        emptied the way, and the next add of the row missed and restarted at a
@@ -186,7 +189,8 @@ whose record is in ``runs/``. Runs not made yet are marked so.
      - An offset of at most 20 ps at the ports, added to the setup and hold
        uncertainty between the two clocks in both modes.
      - sign-off timing of the tile
-     - in the tile SDC; tile sign-off timing not run
+     - in the tile SDC; the clk to axi_clk paths pass at every corner in the
+       tile's sign-off run (tile-route-3), whose misses lie elsewhere
    * - R18
      - After a core reset alone, a partition could load its credits before the
        value of ``CREDITS`` reached it, and then send more requests than the
