@@ -55,7 +55,7 @@ $(TILE_LATENCY_FILE): $(TILE_ABSTRACT)/rht_subch.lef $(TILE_ROOT)/scripts/partit
 		PARTITION_LATENCY_FILE=$@ sta -no_init -no_splash -exit $(TILE_ROOT)/scripts/partition_latency.tcl
 TILE_GRT_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl)
 TILE_FINAL_INPUTS = $(TILE_SCRIPTS)/tile_final_report.tcl
-TILE_ECO_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_eco.tcl eco_route.tcl)
+TILE_ECO_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl tile_eco.tcl eco_route.tcl)
 
 # STAGE STAMPS
 # A stamp changes only when the content of its stage's inputs does: its files
@@ -131,7 +131,7 @@ $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/eco.
 # The tile's views for the SoC, from the signed-off database (base, or eco when
 # the routed tile needs its ECO), one corner a session, from the SDC without
 # port drivers.
-TILE_FINAL_VARIANT ?= base
+TILE_FINAL_VARIANT ?= eco
 TILE_FINAL_RESULTS := $(TILE_BUILD)/results/asap7/rht_tile/$(TILE_FINAL_VARIANT)
 $(TILE_FINAL_RESULTS)/rht_tile.lef: $(TILE_FINAL_RESULTS)/6_final.gds $(TILE_SCRIPTS)/write_abstract.tcl
 	$(foreach corner,slow fast typ,$(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(TILE_SCRIPTS)/write_abstract.tcl \

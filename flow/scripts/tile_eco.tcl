@@ -18,9 +18,12 @@ set_propagated_clock [all_clocks]
 
 # The stock final report reads its SPEF once for all corners, which leaves
 # fast-corner hold a few ps off. Each corner gets it here.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $base/6_final.spef
+proc tile_eco_read_spef {file} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $file
+    }
 }
+tile_eco_read_spef $base/6_final.spef
 source $::env(TILE_SCRIPTS)/tile_route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -30,69 +33,149 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# EDITS
-# Unchanged cells are locked while repair runs, so that only new and resized
-# cells move in legalization.
 set block [ord::get_db_block]
-set before {}
+set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 
-source $::env(TILE_SCRIPTS)/dfm_padding.tcl
+# NETS OF THE FAILING PATHS
+# The resizer rebuilds each net it rebuffers from the router's routes, and the
+# global router leaves nets that have wires alone (RSZ-0074 on the partition's
+# first routed net). The data nets of every setup path under the margin lose
+# their wires, so that they get fresh routes; the routed parasitics are read
+# again for the rest. Clock nets keep their wires.
+set margin 12
 remove_fillers
-global_route -start_incremental
-repair_design -verbose
-repair_timing_helper
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    }
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# Every net that lost or gained a pin, or whose pins moved, is routed again.
-set touched {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] location master
-        if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched $net 1
+set path_nets [dict create]
+set path_sta_nets [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        foreach net [get_nets -quiet -of_objects $pin] {
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net ne "NULL" && ![$db_net isSpecial] && [$db_net getSigType] eq "SIGNAL"} {
+                dict set path_nets [$db_net getName] $db_net
+                dict set path_sta_nets [$db_net getName] $net
+            }
         }
     }
 }
-set removed 0
-dict for {name data} $before {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
+source $::env(TILE_SCRIPTS)/eco_route.tcl
+eco_unroute [dict values $path_nets]
+puts "tile_eco: [dict size $path_nets] nets of paths under $margin ps taken up again"
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(TILE_SCRIPTS)/tile_route_layers.tcl
+global_route
+tile_eco_read_spef $base/6_final.spef
+global_route -start_incremental
+
+# HIGH-FANOUT NETS OF THE FAILING PATHS
+# A routed net of many loads spread over the tile sees slew that global routing
+# read tens of ps better. Each such net with more than 24 loads is split by
+# location into groups of at most 16, each driven by a buffer at its centre.
+proc tile_eco_groups {loads} {
+    if {[llength $loads] <= 16} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [tile_eco_groups [lrange $sorted 0 [expr {$half - 1}]]] [tile_eco_groups [lrange $sorted $half end]]]
+}
+set split 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name net} $path_sta_nets {
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend loads [list $pin $x $y]
+        }
+    }
+    if {[llength $loads] <= 24} continue
+    foreach group [tile_eco_groups $loads] {
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+            set x [expr {$x + [lindex $load 1]}]
+            set y [expr {$y + [lindex $load 2]}]
+        }
+        set x [expr {$x / [llength $group] / $dbu}]
+        set y [expr {$y / [llength $group] / $dbu}]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins [lmap load $group {lindex $load 0}] \
+            -location [list $x $y] -buffer_name tile_eco_split$split -net_name tile_eco_split$split
+        incr split
+    }
+    puts "tile_eco: $name with [llength $loads] loads split"
+}
+puts "tile_eco: $split split buffers"
+
+# SLEW, SETUP AND HOLD REPAIR
+# The repair sees the routed parasitics, may buffer and resize, and keeps the
+# margin in hand for sign-off's extraction. Hold repair keeps the flow's margin
+# less the part that routing has settled.
+repair_design -verbose
+repair_timing -setup -setup_margin $margin -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 10 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# LEGALIZATION
+# Only new and resized cells are legalized, padded as in the flow, so that no
+# other routed cell moves.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+source $::env(TILE_SCRIPTS)/dfm_padding.tcl
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set removed [dict size $before]
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        incr removed -1
+    }
+}
+puts "tile_eco: [llength $changed] cells new or resized, $removed removed"
+
+# ROUTING OF THE CHANGED NETS
+# The nets of new, moved and resized cells lose their wires, since the router
+# finds pin access afresh for each new master, and so do nets left without one.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
     }
 }
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set touched $net 1
+        dict set touched [$net getName] $net
     }
 }
-source $::env(TILE_SCRIPTS)/eco_route.tcl
-eco_unroute [dict keys $touched]
-puts "tile_eco: $changed_cells cells new, moved or resized, $removed removed, [dict size $touched] nets to route again"
-
+set touched [dict merge $touched $path_nets]
+eco_unroute [dict values $touched]
+puts "tile_eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 eco_detailed_route tile_eco
 
