@@ -120,6 +120,48 @@ puts "tile_eco: $split split buffers"
 repair_design -verbose
 repair_timing -setup -setup_margin $margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -verbose
+
+# LONG WIRES OVER THE SLEW LIMIT
+# repair_design judges nets by their pins alone here (EST-0027), so a long routed
+# wire stays over the limit: in run signoff-2 two config shadow nets ran 138 um
+# from their wire buffers in the AXI region (367 ps and 338 ps at SS after the
+# repair). Each net with an input pin still over the limit on the routed
+# parasitics gets a buffer halfway between its driver and the centre of those
+# pins.
+tee -variable slew_text {report_check_types -max_slew -violators}
+set over [dict create]
+foreach line [split $slew_text \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "tile_eco: slew report names $name, which is no pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    dict lappend over [[$iterm getNet] getName] [list $pin $iterm]
+}
+set halfway 0
+dict for {name loads} $over {
+    set db_net [[lindex $loads 0 1] getNet]
+    set drivers [lmap it [$db_net getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}]
+    if {[llength $drivers] != 1} {
+        error "tile_eco: net $name over the slew limit has [llength $drivers] cell drivers"
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found x y
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+        lassign [[lindex $load 1] getAvgXY] found px py
+        set lx [expr {$lx + $px / [llength $loads]}]
+        set ly [expr {$ly + $py / [llength $loads]}]
+    }
+    set location [list [expr {($x + $lx) / 2.0 / $dbu}] [expr {($y + $ly) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets -of_objects [lindex $loads 0 0]] -load_pins [lmap load $loads {lindex $load 0}] \
+        -location $location -buffer_name tile_eco_halfway$halfway -net_name tile_eco_halfway$halfway
+    puts "tile_eco: net $name buffered at $location for [llength $loads] pins over the slew limit"
+    incr halfway
+}
+puts "tile_eco: $halfway halfway buffers"
 report_worst_slack -max
 report_worst_slack -min
 
