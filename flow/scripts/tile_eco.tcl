@@ -121,13 +121,125 @@ repair_design -verbose
 repair_timing -setup -setup_margin $margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
+# Point halfway along the routed wire of a net, from the driver's pin to the
+# centre of the given load pins: the wire's segments become a graph, split
+# wherever a point lies inside another segment, and the shortest path between
+# the nodes nearest the two ends is walked to half its length. Returns {} when
+# the net has no wire or the ends are not joined.
+proc tile_eco_route_midpoint {db_net from to} {
+    set wire [$db_net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set last {}
+    while 1 {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last] && $last ne $point} {
+                lappend segments [list $last $point]
+            }
+            set last $point
+        }
+    }
+    if {![llength $segments]} { return {} }
+    # Nodes are the segments' ends; a segment is cut at every node inside it.
+    set nodes [dict create]
+    foreach segment $segments {
+        foreach point $segment { dict set nodes $point 1 }
+    }
+    set edges [dict create]
+    foreach segment $segments {
+        lassign $segment a b
+        lassign $a ax ay
+        lassign $b bx by
+        set inside [list $a $b]
+        foreach point [dict keys $nodes] {
+            lassign $point px py
+            if {$ax == $bx && $px == $ax && $py > min($ay,$by) && $py < max($ay,$by)} { lappend inside $point }
+            if {$ay == $by && $py == $ay && $px > min($ax,$bx) && $px < max($ax,$bx)} { lappend inside $point }
+        }
+        set index [expr {$ax == $bx ? 1 : 0}]
+        set inside [lsort -integer -index $index [lsort -unique $inside]]
+        for {set i 1} {$i < [llength $inside]} {incr i} {
+            set p [lindex $inside [expr {$i - 1}]]
+            set q [lindex $inside $i]
+            set length [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
+            dict lappend edges $p [list $q $length]
+            dict lappend edges $q [list $p $length]
+        }
+    }
+    # Ends: the nodes nearest the driver and the loads.
+    set ends {}
+    foreach target [list $from $to] {
+        set best {}
+        set best_distance inf
+        foreach point [dict keys $nodes] {
+            set distance [expr {abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1])}]
+            if {$distance < $best_distance} {
+                set best $point
+                set best_distance $distance
+            }
+        }
+        lappend ends $best
+    }
+    lassign $ends start goal
+    # Dijkstra over a few dozen nodes.
+    set distance [dict create $start 0]
+    set previous [dict create]
+    set open [list $start]
+    set done [dict create]
+    while {[llength $open]} {
+        set open [lsort -command [list apply {{distance a b} {expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : 1}}} $distance] $open]
+        set node [lindex $open 0]
+        set open [lrange $open 1 end]
+        if {[dict exists $done $node]} continue
+        dict set done $node 1
+        if {$node eq $goal} break
+        if {![dict exists $edges $node]} continue
+        foreach edge [dict get $edges $node] {
+            lassign $edge next length
+            set candidate [expr {[dict get $distance $node] + $length}]
+            if {![dict exists $distance $next] || $candidate < [dict get $distance $next]} {
+                dict set distance $next $candidate
+                dict set previous $next $node
+                lappend open $next
+            }
+        }
+    }
+    if {![dict exists $distance $goal]} { return {} }
+    set path [list $goal]
+    while {[lindex $path 0] ne $start} {
+        set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+    }
+    set half [expr {[dict get $distance $goal] / 2.0}]
+    set walked 0.0
+    for {set i 1} {$i < [llength $path]} {incr i} {
+        lassign [lindex $path [expr {$i - 1}]] px py
+        lassign [lindex $path $i] qx qy
+        set length [expr {abs($px - $qx) + abs($py - $qy)}]
+        if {$walked + $length >= $half} {
+            set t [expr {$length > 0 ? ($half - $walked) / $length : 0.0}]
+            return [list [expr {$px + $t * ($qx - $px)}] [expr {$py + $t * ($qy - $py)}] [dict get $distance $goal]]
+        }
+        set walked [expr {$walked + $length}]
+    }
+    return [concat [lindex $path end] [dict get $distance $goal]]
+}
+
 # LONG WIRES OVER THE SLEW LIMIT
 # repair_design judges nets by their pins alone here (EST-0027), so a long routed
 # wire stays over the limit: in run signoff-2 two config shadow nets ran 138 um
 # from their wire buffers in the AXI region (367 ps and 338 ps at SS after the
 # repair). Each net with an input pin still over the limit on the routed
-# parasitics gets a buffer halfway between its driver and the centre of those
-# pins.
+# parasitics gets a buffer halfway along its routed wire from the driver to the
+# centre of those pins: the straight line crosses a partition, where the first
+# such buffer of commit 64cd0a1 was legalized next to its load (443 ps at its
+# input), while the wire runs through the top channel (286 um).
 tee -variable slew_text {report_check_types -max_slew -violators}
 set over [dict create]
 foreach line [split $slew_text \n] {
@@ -155,7 +267,13 @@ dict for {name loads} $over {
         set lx [expr {$lx + $px / [llength $loads]}]
         set ly [expr {$ly + $py / [llength $loads]}]
     }
-    set location [list [expr {($x + $lx) / 2.0 / $dbu}] [expr {($y + $ly) / 2.0 / $dbu}]]
+    set midpoint [tile_eco_route_midpoint $db_net [list $x $y] [list $lx $ly]]
+    if {[llength $midpoint]} {
+        set location [list [expr {[lindex $midpoint 0] / $dbu}] [expr {[lindex $midpoint 1] / $dbu}]]
+        puts "tile_eco: net $name routed [expr {[lindex $midpoint 2] / $dbu}] um"
+    } else {
+        set location [list [expr {($x + $lx) / 2.0 / $dbu}] [expr {($y + $ly) / 2.0 / $dbu}]]
+    }
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets -of_objects [lindex $loads 0 0]] -load_pins [lmap load $loads {lindex $load 0}] \
         -location $location -buffer_name tile_eco_halfway$halfway -net_name tile_eco_halfway$halfway
     puts "tile_eco: net $name buffered at $location for [llength $loads] pins over the slew limit"
