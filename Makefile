@@ -65,10 +65,14 @@ ci:
 # The full run of a level takes about 35 minutes at 8 threads on the partition.
 # Each level is judged on its signed-off variant, base or eco.
 SIGNOFF_OUT = $(CURDIR)/build/signoff
-SIGNOFF_SUBCH = $(SIGNOFF) run signoff/rht_subch.toml -j $(NUM_CORES) --out build/signoff/rht_subch -D variant=$(SUBCH_FINAL_VARIANT)
+# A run that moves the main figures on purpose writes them to runs/signoff.csv
+# (make signoff SIGNOFF_RECORD=--record), and the file is then committed; every
+# other run checks the figures against it.
+SIGNOFF_RECORD ?=
+SIGNOFF_SUBCH = $(SIGNOFF) run signoff/rht_subch.toml -j $(NUM_CORES) --out build/signoff/rht_subch -D variant=$(SUBCH_FINAL_VARIANT) $(SIGNOFF_RECORD)
 # The tile's run has the machine to itself, and its DRC windows take most of it.
 SIGNOFF_TILE_JOBS ?= 12
-SIGNOFF_TILE = $(SIGNOFF) run signoff/rht_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/rht_tile -D variant=$(TILE_FINAL_VARIANT)
+SIGNOFF_TILE = $(SIGNOFF) run signoff/rht_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/rht_tile -D variant=$(TILE_FINAL_VARIANT) $(SIGNOFF_RECORD)
 
 # Our own scripts read the same variants as the runs of the levels.
 SIGNOFF_OWN_VARS = CHECKS_TILE_ODB=$(TILE_FINAL_RESULTS)/6_final.odb SCAN_TILE_NETLIST=$(TILE_FINAL_RESULTS)/6_final.v \
