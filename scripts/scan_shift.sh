@@ -61,7 +61,7 @@ case $simulator in
     verilator) command -v verilator >/dev/null || error "verilator not found" ;;
     icarus) command -v iverilog >/dev/null && command -v vvp >/dev/null || error "iverilog or vvp not found" ;;
 esac
-for file in tb/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v tests/scan/scan_shift_tb.sv tests/scan/cell_models.tcl; do
+for file in tb/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/ICG_sizes.v tests/scan/scan_shift_tb.sv tests/scan/cell_models.tcl; do
     [ -s "$root/$file" ] || error "$file is missing"
 done
 
@@ -153,7 +153,7 @@ fi
 cell_models=$out/netlists/asap7_cells.v
 SCAN_CELL_MODELS=$cell_models timeout "$compile_timeout" yosys -q -c "$root/tests/scan/cell_models.tcl" \
     > "$out/cell_models.log" 2>&1 || error "cell models not generated (see $out/cell_models.log)"
-sources="$cell_models $root/tb/cells/ICGx1_ASAP7_75t_R.v $root/tb/fakeram_256x64.v $models $root/tests/scan/scan_shift_tb.sv"
+sources="$cell_models $root/tb/cells/ICGx1_ASAP7_75t_R.v $root/tb/cells/ICG_sizes.v $root/tb/fakeram_256x64.v $models $root/tests/scan/scan_shift_tb.sv"
 
 # COMPILE
 start=$(date +%s)
