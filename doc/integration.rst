@@ -27,15 +27,15 @@ synchronizer, and sign-off covers an offset of 20 ps and no more.
 
 The arrivals below are at SS, with no source latency at the pins. Sign-off
 gives the first two rows, and our flat timing of both levels' netlists and
-parasitics the last two.
+parasitics the last two (run signoff-4, estimates).
 
 .. csv-table::
    :header: "Figure", "``clk``", "``axi_clk``"
 
-   "mean arrival at the port registers, the reference of the port budgets", not measured, not measured
-   spread of the port registers about that mean, not measured, not measured
-   "insertion to the latest register, flat (limits 600 ps and 710 ps)", not measured, not measured
-   "skew among all registers, flat (limit 100 ps)", not measured, not measured
+   "mean arrival at the port registers, the reference of the port budgets", 488.7 ps, 497.9 ps
+   spread of the port registers about that mean, 53.6 ps, 12.6 ps
+   "insertion to the latest register, flat (limits 600 ps and 710 ps)", "612.5 ps, over the limit", 504.6 ps
+   "skew among all registers, flat (limit 100 ps)", "173.6 ps, over the limit", 19.4 ps
 
 The Liberty views of both levels are written from the routed layout with
 propagated clocks and no source latency, so their arcs already hold the
@@ -44,7 +44,7 @@ insertion delay behind each clock pin and the SoC adds none for the tile.
 The tile is built and timed with the partition's own views. They assume the
 partition's port budgets, under Port budgets, and a clock pin reached with no
 source latency, behind which the partition's flops sit 216.2 to
-290.7 ps at SS (e, run signoff-1). The tile balances its registers to the middle of that
+290.7 ps at SS (e, runs signoff-1 and signoff-2, which built the same partition). The tile balances its registers to the middle of that
 range and reaches the partition pins by at most 600 ps less the latest flop and
 25 ps of margin. The SDC's port drivers are left out when the views of either
 level are written, so no driver delay is folded into their arcs.
@@ -234,8 +234,8 @@ the tile carry rails, M5 straps every 5.4 um and M6 straps every 4.32 um.
    :header: "Static IR drop", "Share", "VDD", "VSS"
 
    ``rht_subch``, 0.5%, "0.328% (e), worse rail", "below VDD's figure"
-   ``rht_tile``, 2.5%, not measured, not measured
-   both levels, 3%, not measured, not measured
+   ``rht_tile``, 2.5%, "1.42% (9.95 mV) (e)", "1.84% (12.90 mV) (e)"
+   both levels, 3%, "1.74% (12.19 mV) (e)", "2.17% (15.19 mV) (e)"
 
 Test
 ----
@@ -251,8 +251,8 @@ at 0, and in shift it has 7 ns inside the tile.
    :header: "Chains", "Flops of", "Clock", "Length (flops)"
 
    0 to 31, one partition each, ``clk``, "1,545 or 1,546 in the partition"
-   32 to 34, the tile, ``clk``, not measured
-   35, the tile's AXI registers, ``axi_clk``, not measured
+   32 to 34, the tile, ``clk``, "1,342, 1,343 and 1,343"
+   35, the tile's AXI registers, ``axi_clk``, 181
 
 The chain list of the hand-off (``rht_tile_scan_chains.tsv``) is tab-separated
 with the columns ``chain``, ``scan_in``, ``scan_out``, ``flops`` and ``clock``.
@@ -267,8 +267,9 @@ Hand-off views
 
 ``make handoff`` writes one folder for each level, ``build/handoff/rht_subch``
 and ``build/handoff/rht_tile``, from the final database of the level, the ECO's
-where one was taken. This set comes from runs signoff-1 (partition, ECO variant of
-route-3) and tile-route-4 (tile). ``NAME`` below is the level.
+where one was taken. This set comes from runs signoff-2 (partition, ECO variant;
+its manifest names commit 6731398) and signoff-4 (tile, ECO variant; its
+manifest names commit 98efd54). ``NAME`` below is the level.
 
 .. csv-table::
    :header: "File", "Contents"
@@ -294,9 +295,9 @@ The compliance report goes with the set whatever its verdict. Each count must be
 .. csv-table::
    :header: "Count", "``rht_subch``", "``rht_tile``"
 
-   unpadded instances, 0, not measured
-   wire on reserved M7 tracks, 0 um, not measured
-   "clock trunk wire off its layers, beyond pin access", 31.171 um, not measured
+   unpadded instances, 0, 0
+   wire on reserved M7 tracks, 0 um, 0 um
+   "clock trunk wire off its layers, beyond pin access", 31.171 um, "2,459.612 um"
 
 Two things about the views need care:
 
@@ -327,8 +328,13 @@ notes rest on items that no run of ours checks in full:
 
 - SRAM timing, from a typical view only.
 - DRC, which sign-off runs on a sample of windows (48 of 238
-  in the partition, the tile not yet run) and judges only
+  in the partition, 548 of 2,738 in the tile) and judges only
   on the rules that a stock ASAP7 block keeps.
+- Flat clock insertion and skew of ``clk``, 612.5 ps and 173.6 ps at SS against
+  600 ps and 100 ps, set by 64 link-stage registers of the tile in the channels;
+  flat setup and hold pass. A SoC that times the tile flat must allow for them.
+- Clock trunk wire off its layers: 31.171 um in each partition and 2,459.612 um
+  in the tile, against 0.
 - Antennas, for which the kit's technology LEF has no rules.
 - Test, which our checks cover only by a shift simulation of every chain. No
   test patterns or fault coverage come with the set.

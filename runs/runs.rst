@@ -182,6 +182,56 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
      - 0
      - not run
      - 271,791 die
+   * - signoff-2
+     - both
+     - 6731398
+     - ``make signoff`` from synthesis on a fresh machine: rht_subch ECO variant SIGNOFF PASS (29 checks, figures equal to signoff-1); rht_tile base variant failed structure, equiv, rtl, gatesim, power and IR (netlist loop at ``scan_out[34]``), slew (18 pins) and hold (-16.7 ps at FF), and its run was stopped before drc; record closure-8
+     - +8.9 / +48.0
+     - 0
+     - +9.6 / -16.7
+     - 0
+     - 0 (partition)
+     - 22,264 / 271,791 die
+   * - signoff-2b
+     - rht_tile
+     - 258af19
+     - first tile ECO variant; run stopped after electrical failed on 2 pins (366.6 ps); 18 checks had passed
+     - +47.6
+     - 0
+     - pass
+     - 0
+     - not run
+     - 271,791 die
+   * - signoff-3
+     - rht_tile
+     - 64cd0a1
+     - second tile ECO variant; run stopped after electrical failed on 2 pins (443.6 ps, buffers legalized beside their loads); 22 checks had passed
+     - +47.6
+     - 0
+     - pass
+     - 0
+     - not run
+     - 271,791 die
+   * - signoff-4
+     - both
+     - 8e5f562 (tile), 6731398 (partition stages); summary rewritten on 98efd54
+     - ``make signoff SIGNOFF_RECORD=--record``: SIGNOFF PASS at both levels (29 checks each); own scripts pass but for flat clk insertion 612.5 ps and skew 173.6 ps and off-layer trunk wire (pending); tile scan shift passes on 9e27fe1
+     - +8.9 / +47.6
+     - 0
+     - +9.6 / +5.9
+     - 0
+     - 0 (48 of 238 / 548 of 2,738 windows)
+     - 22,264 / 271,791 die
+   * - release-1
+     - both
+     - databases of signoff-4, from checkouts of 70e1f46 (partition) and 9e27fe1 (tile)
+     - ``signoff run --release`` on the ECO variants of signoff-4: SIGNOFF PASS at rht_subch (29 checks) and rht_tile (30 checks, record compared)
+     - +8.9 / +47.6
+     - 0
+     - +9.6 / +5.9
+     - 0
+     - 0
+     - 22,264 / 271,791 die
 
 Protocol models
 ---------------

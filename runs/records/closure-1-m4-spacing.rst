@@ -58,10 +58,10 @@ Figures
      - 0 on 132,407 M4 shapes (ECO variant of route-3)
    * - M4.S.2 markers in the tile's DRC sample
      - 18 in 548 of 2,738 windows (tile-route-3)
-     - not measured, the tile's sign-off run of the closure build did not run
+     - 0 in 548 of 2,738 windows, drc passes (signoff-4)
    * - partition DRC, judged rules
      - 0 in 48 of 238 windows (route-2)
-     - 0 in 48 of 238 windows (signoff-1)
+     - 0 in 48 of 238 windows (signoff-1 and signoff-4)
 
 Not run or not checked
 ----------------------

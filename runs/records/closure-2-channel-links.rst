@@ -55,13 +55,13 @@ these figures are estimates.
      - closure build
    * - slew over 320 ps, SS / TT / FF, func and scan alike
      - 43 / 39 / 43 pins, worst 442 ps at SS
-     - 48 nets over the limit at global route, all mended by the flow with 83 buffers (tile-route-4); sign-off not run
+     - 0 pins, worst 313.1 ps at SS (signoff-4, ECO variant); the base variant had 18 pins, worst 417.5 ps (signoff-2), and the ECO mended them (record closure-8)
    * - global route overflow
      - 0
-     - 0 (tile-route-4)
+     - 0 (tile-route-4 and signoff-2)
    * - partition floorplan check, pin items
      - pass, every pin on the bottom edge
-     - all items pass (signoff-1)
+     - all items pass (signoff-1 and signoff-4)
 
 Not run or not checked
 ----------------------

@@ -52,16 +52,16 @@ Timing rests on the SRAM's typical-only view, so these figures are estimates.
      - closure build
    * - setup, func, SS
      - -8.3 ps, 3 endpoints, TNS -16.7 ps
-     - not measured, the tile's sign-off run of the closure build did not run
+     - +47.6 ps, 0 endpoints (signoff-4); the worst path no longer starts at the reset synchronizer
    * - flat setup, SS
      - -8.3 ps, 3 endpoints
-     - not measured, the tile's sign-off run of the closure build did not run
+     - +9.0 ps (flat_timing.sh on signoff-4)
    * - flat flop skew of ``clk``, SS
      - 101.9 ps
-     - not measured, the tile's sign-off run of the closure build did not run
+     - 173.6 ps, from ``u_config.shadow_window[1]`` to a link-stage register of sub-channel 3, not from the synchronizer (signoff-4); pending, record closure-8
    * - equiv, gatesim
      - pass
-     - not measured, the tile's sign-off run of the closure build did not run
+     - pass (signoff-4); both failed on the base variant in signoff-2 on a netlist loop (record closure-8)
    * - four-state simulation
      - not in the run's record
      - passes, 394 cycles (signoff-1)

@@ -49,10 +49,10 @@ Timing rests on the SRAM's typical-only view, so these figures are estimates.
      - closure build
    * - flat insertion at SS, ``clk`` / ``axi_clk``
      - 602.3 / 582.8 ps
-     - not measured, the tile's sign-off run of the closure build did not run
+     - 612.5 / 504.6 ps (flat_timing.sh on signoff-4); 64 link-stage registers in the channels arrive at 560 to 613 ps, pending
    * - sign-off mean arrival at SS, ``clk`` / ``axi_clk``
      - 544 / 578 ps
-     - not measured, the tile's sign-off run of the closure build did not run
+     - 488.7 / 497.9 ps (signoff-4)
    * - tree estimate at SS, partition pins (cap 296 ps) and tile registers
      - 287.2 to 300.8 ps and 571.0 to 592.5 ps
      - pins 239.9 to 256.9 ps, registers 489.5 to 520.3 ps, flat flops 456.1 to 547.6 ps (tile-route-4)
@@ -61,7 +61,7 @@ Timing rests on the SRAM's typical-only view, so these figures are estimates.
      - 216.2 to 290.7 ps (signoff-1 hand-off set)
    * - clock slew at SS (sign-off)
      - 38.3 ps
-     - not measured, the tile's sign-off run of the closure build did not run
+     - 36.6 ps at TT, the corner that sign-off reads it at (signoff-4)
 
 Not run or not checked
 ----------------------

@@ -49,13 +49,13 @@ Timing rests on the SRAM's typical-only view, so these figures are estimates.
      - closure build
    * - tile hold, func and scan, FF
      - -10.2 ps, 27 endpoints, TNS -97.2 ps
-     - not measured, the tile's sign-off run of the closure build did not run
+     - +5.9 ps, 0 endpoints (signoff-4, partition views of the closing build)
    * - tile hold, func and scan, TT
      - -0.4 ps, 1 endpoint
-     - not measured, the tile's sign-off run of the closure build did not run
+     - +15.6 ps (signoff-4)
    * - flat hold, FF and SS
      - -22.9 ps on 61 and -2.2 ps on 5 endpoints
-     - not measured, the tile's sign-off run of the closure build did not run
+     - +0.8 ps at FF and +12.9 ps at SS, 0 endpoints (flat_timing.sh on signoff-4)
    * - partition hold, func, FF
      - +2.9 ps (route-2)
      - +9.57 ps (signoff-1, ECO variant of route-3)

@@ -56,10 +56,10 @@ Figures
      - closure build
    * - partition trunk wire off M5-M6
      - 71.9 um on 20 of 219 nets (route-2)
-     - 31.171 um on 41 of 252 nets (signoff-1)
+     - 31.171 um on 41 of 252 nets (signoff-1 and signoff-4)
    * - tile trunk wire off M6-M7
      - 440.7 um on 42 of 1,027 nets (tile-route-3)
-     - not measured, the tile's sign-off run of the closure build did not run
+     - 2,459.612 um on 46 of 1,068 nets, 2,329 um of it on M5 (signoff-4, ECO variant), still pending
    * - global route overflow, partition and tile
      - 0 and 0
      - 0 and 0 (route-3, tile-route-4)

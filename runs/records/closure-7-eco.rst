@@ -50,9 +50,10 @@ the variant ``eco`` before the closing run.
 Tile
 ----
 
-The tile's closing build is judged as its base variant, since its own repair at
-global route now sees every link in a channel. ``tile_eco.tcl`` is as it was for
-tile-eco-1.
+The tile is now judged as its ECO variant too. ``tile_eco.tcl`` follows the
+partition's script and adds a buffer halfway along each long routed wire still
+over the slew limit; record closure-8 gives its three rounds in the closing runs
+and their figures (SIGNOFF PASS in run signoff-4).
 
 Figures
 -------
@@ -86,7 +87,7 @@ Timing rests on the SRAM's typical-only view, so these figures are estimates.
 Not run or not checked
 ----------------------
 
-- ``tile_eco.tcl`` has not run on the closure build.
+- The tile ECO of run signoff-4 is recorded in closure-8.
 - The split is a repair on the routed block. The cause, a high-fanout net that
   the router keeps on M2 and M3, is still in the flow and will come back in a
   new build wherever placement repair leaves such a net.

@@ -14,51 +14,71 @@ hooks.
 
 ## Status
 
-The partition `rht_subch` is signed off: `make signoff` on commit f439726 (run
-signoff-1) ends its level in SIGNOFF PASS, 29 checks passed and 5 not
-applicable. It is judged as its ECO variant, the routed block of run route-3
-with one scripted ECO round (`make subch-eco`), which splits the high-fanout nets
-of the failing paths and repairs setup, slew and hold on the routed database.
-Own scripts on it: SLVT share, scan shift of its 4 chains, floorplan check and
-the four-state run pass; the DFM compliance report fails on 31.171 um of clock
-trunk wire off M5-M6 (listed in `signoff/pending`).
+Release 1.0. Both levels pass sign-off: `make signoff SIGNOFF_RECORD=--record`
+(run signoff-4) ends in SIGNOFF PASS at `rht_subch` (29 checks passed, 5 not
+applicable) and at `rht_tile` (29 passed, 5 not applicable), and
+`signoff run --release` passes on both levels with the same databases (run
+release-1: 29 and 30 checks). Each level is judged as its ECO variant: the
+routed block after one scripted ECO round (`make subch-eco`, `make tile-eco`).
+Three targets of our own scripts are still missed and listed below, so the whole
+of `make signoff` ends in MAKE SIGNOFF OPEN.
 
-The tile `rht_tile` is not signed off. Its closure build (run tile-route-4, on
-the partition views of signoff-1) carries the fixes of records closure-1 to
-closure-7 and has reached routing with no global-route overflow and no slew miss
-left by the flow, but its own sign-off run, flat timing and the tile's own
-scripts have not been run on it. The last full sign-off of the tile is run
-tile-route-3 (SIGNOFF FAIL), whose misses are the subject of the closure records.
+Run signoff-4 is `make signoff` on commit 70e1f46. It rebuilt the tile from its
+final stage (the tile ECO of commit 8e5f562), and took the partition's stages,
+unchanged in content since commit 6731398, from run signoff-2 of the same build
+folder, which built both levels from synthesis. Release 1.0 is the commit tagged
+`release-1.0`, which adds only records and documents to the run's code. The partition's hand-off manifest names commit 6731398 and the
+tile's names 98efd54. The figures below come from run signoff-4 unless
+another run is named.
+
+Open, listed in `signoff/pending` (our own scripts; `make signoff` ends in
+MAKE SIGNOFF OPEN):
+
+- flat clock insertion and skew of `clk` at SS: 612.5 ps against 600 ps and
+  173.6 ps against 100 ps (`scripts/flat_timing.sh`). 64 tile registers of the
+  link stages in the channels arrive at 560 to 613 ps, while most tile
+  registers arrive at 460 to 520 ps and the partitions' flops at 442.5 to
+  596.3 ps. Flat setup (+9.0 ps at SS) and hold (+0.8 ps at FF) pass.
+- clock trunk wire off its layers beyond pin access: 31.171 um off M5-M6 on 41
+  of 252 partition trunk nets, and 2,459.612 um off M6-M7 on 46 of 1,068 tile
+  trunk nets (2,329 um of it on M5). The specification asks for 0.
+
+The scan shift script failed in run signoff-4 on the tile for want of models of
+the ICGx4 and ICGx5 clock gates of the tile's tree; with the models (commit
+9e27fe1) it passes on the same netlist, and the summary was written again with
+that result.
 
 The RTL is frozen at commit f09c715. One change followed, at commit 889977b: a
 registered copy of the core reset for each port group, because the core reset
 missed setup to the far port registers by 8.3 ps at SS in run tile-route-3.
 
-Partition figures come from run signoff-1 (commit f439726). Timing, power and IR
-drop rest on the SRAM's typical-only view and are estimates (e).
+Timing, power and IR drop rest on the SRAM's typical-only view and are
+estimates (e).
 
-| target | limit | rht_subch (signoff-1) | rht_tile |
+| target | limit | rht_subch | rht_tile |
 |---|---|---|---|
 | sustained ACT rate, every sub-channel | 500 per 1000 cycles | 500 (bench) | 500 (bench, tile testbench) |
 | ACT to refresh request, uncontended | at most 10 cycles | 9 (bench) | 9 (bench) |
-| setup, func, SS / TT / FF | no violation | +8.9 / +156.1 / +189.9 ps (e) | not run on tile-route-4 |
-| hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | not run on tile-route-4 |
-| setup and hold, scan | no violation | +6.49 ns, +9.6 ps (e) | not run |
-| slew, capacitance | Liberty and SDC limits | pass | not run |
-| clock insertion, SS | 600 ps (710 ps on AXI4-Lite) | 258.9 ps mean (e) | tree estimate 547.6 ps flat (tile-route-4) |
-| clock skew, SS | 100 ps across the flat tile | 74.5 ps (e) | tree estimate 91.5 ps flat (tile-route-4) |
-| static IR drop per rail | 3% summed (0.5% partition, 2.5% tile) | 0.328% (2.29 mV) (e) | not run |
-| DRC, LVS | clean | 0 markers in judged rules (48 of 238 windows), LVS clean; M4.S.2 0 on the whole GDS | not run |
-| SLVT share | at most 25% | 2.45% | not run |
-| unpadded cells, reserved M7 wire | 0, 0 | 0, 0 | not run |
-| clock trunk wire off its layers | 0 | 31.171 um off M5-M6 | not run |
-| scan shift, 100 MHz | every chain | 4 chains of 1545/1546/1546/1546 pass | not run |
-| coverage, lines and branches | 90% | 99.6%, 98.4% | |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | |
-| power on the bench workload | | 58.72 mW (e) | |
+| setup, func, SS / TT / FF | no violation | +8.9 / +156.1 / +189.9 ps (e) | +47.6 / +258.1 / +363.2 ps (e) |
+| hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | +11.0 / +15.6 / +5.9 ps (e) |
+| setup and hold, scan | no violation | +6.49 ns, +9.6 ps (e) | +594 ps, +5.9 ps (e) |
+| slew, capacitance | Liberty and SDC limits | pass, worst 309 ps | pass, worst 313 ps at SS |
+| clock insertion, SS | 600 ps (710 ps on AXI4-Lite) | 258.9 ps mean (e) | 612.5 ps flat (open); sign-off mean at the port registers 488.7 ps (e) |
+| clock skew, SS | 100 ps across the flat tile | 74.5 ps (e) | 173.6 ps flat (open) (e) |
+| clock port skew, SS | 55.5 ps on clk | 22.7 ps | 53.6 ps (mean arrival 488.7 ps) |
+| static IR drop per rail | 3% summed (0.5% partition, 2.5% tile) | 0.328% (2.29 mV) (e) | 1.84% (VSS, 12.9 mV) (e); summed 2.17% (VSS, 15.19 mV) (e) |
+| DRC, LVS | clean | 0 markers in judged rules (48 of 238 windows), LVS clean | 0 markers in judged rules (548 of 2,738 windows), LVS clean |
+| SLVT share | at most 25% | 2.45% | 0.00% |
+| unpadded cells, reserved M7 wire | 0, 0 | 0, 0 | 0, 0 |
+| clock trunk wire off its layers | 0 | 31.171 um off M5-M6 (open) | 2,459.612 um off M6-M7 (open) |
+| scan shift, 100 MHz | every chain | 4 chains of 1545/1546/1546/1546 pass | 36 chains pass; tile chains 1342/1343/1343/181 |
+| coverage, lines and branches | 90% | 99.6%, 98.4% | 99.8%, 99.0% |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | 96.7%, 90% |
+| power on the bench workload, TT | | 58.72 mW (e) | 479.7 mW (e) |
 
 The partition is 133.440 x 166.848 um (22,264 um2) with 47,495 placed cells. The
-tile is 737.280 x 368.640 um (271,790.9 um2).
+tile is 737.280 x 368.640 um (271,790.9 um2). Run records are in `runs/`; the
+closing runs are described in record closure-8.
 
 ## Documents
 
