@@ -48,6 +48,13 @@ the ICGx4 and ICGx5 clock gates of the tile's tree; with the models (commit
 9e27fe1) it passes on the same netlist, and the summary was written again with
 that result.
 
+Mutants that the bench does not catch, from run signoff-4 (the rates pass, but
+each is a weakness of the bench that no test yet covers): at the partition, 7
+(a sub-bank's SRAM write enable stuck at 1) and 21 (a bit of the victim table's
+pick index stuck at 1); at the tile, 21 (an epoch array's write valid stuck at
+1), 95 (bit 11 of an event counter's adder input stuck at 0) and 105 (a victim
+table release bit stuck at 0).
+
 The RTL is frozen at commit f09c715. One change followed, at commit 889977b: a
 registered copy of the core reset for each port group, because the core reset
 missed setup to the far port registers by 8.3 ps at SS in run tile-route-3.
