@@ -16,8 +16,9 @@ set ::tile_clock_leaves {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set ::tile_clock_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L}
 set ::tile_clock_tree_gate ICGx4_ASAP7_75t_L
 set ::tile_clock_pad BUFx2_ASAP7_75t_R
+set ::tile_clock_mid_pad BUFx6f_ASAP7_75t_R
 set ::tile_clock_fine_pad BUFx6f_ASAP7_75t_L
-foreach name [concat $::tile_clock_trunks $::tile_clock_leaves $::tile_clock_gates $::tile_clock_tree_gate $::tile_clock_pad $::tile_clock_fine_pad] {
+foreach name [concat $::tile_clock_trunks $::tile_clock_leaves $::tile_clock_gates $::tile_clock_tree_gate $::tile_clock_pad $::tile_clock_mid_pad $::tile_clock_fine_pad] {
     if {[[ord::get_db] findMaster $name] eq "NULL"} {
         error "tile_clock: master $name is not loaded"
     }
@@ -37,6 +38,8 @@ set ::tile_clock_node_wire 200.0
 set ::tile_clock_slew 75.0
 set ::tile_clock_trunk_slew 50.0
 set ::tile_clock_tolerance 6.0
+set ::tile_clock_pin_tolerance 3.0
+set ::tile_clock_pin_slack 8.0
 
 # PARTITION INSERTION DELAY
 # The partition's flops sit some way behind its clock pin (earliest and latest,
@@ -212,10 +215,11 @@ proc tile_clock_node {inst children kind} {
 }
 
 # OBSTACLES
-# M6 is blocked over the partitions, so a trunk crosses a partition only
-# vertically on M7, and nothing crosses the notch. A wire drawn straight
-# across a partition was routed around it on M6 and M7 and came out at four
-# times the estimated delay.
+# tile_channels.tcl blocks every layer over the partitions, M7 included, and
+# nothing crosses the notch, so a trunk keeps to the channels. A wire drawn
+# straight across a partition was routed round it, or up the partition's
+# unblocked edge on M5, and came out far slower than estimated: in run
+# signoff-4 the clock pin of partition 3 arrived 65 ps after the tree's estimate.
 set ::tile_clock_obstacles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -233,7 +237,6 @@ proc tile_clock_blocked {x1 y1 x2 y2} {
     set top [expr {max($y1, $y2)}]
     foreach obstacle $::tile_clock_obstacles {
         lassign $obstacle xl yl xh yh kind
-        if {$kind eq "partition" && $x1 == $x2} continue
         if {$right > $xl && $left < $xh && $top > $yl && $bottom < $yh} {
             return 1
         }
@@ -241,28 +244,123 @@ proc tile_clock_blocked {x1 y1 x2 y2} {
     return 0
 }
 
-# The way from a driver to a child: an L where its legs are free, otherwise a
-# detour whose horizontal leg runs in the nearest free channel.
+proc tile_clock_length {way} {
+    set length 0
+    for {set k 1} {$k < [llength $way]} {incr k} {
+        lassign [lindex $way $k-1] xa ya
+        lassign [lindex $way $k] xb yb
+        set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+    }
+    return $length
+}
+
+# The way from a driver to a child: an L where its legs are free, otherwise a Z
+# whose middle leg runs along the middle of the nearest free channel, and
+# otherwise the shortest way along the channels' middle lines.
 proc tile_clock_way {x0 y0 x y} {
     set margin [expr {6 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set levels [list $y0 $y]
+    set rows [list $y0 $y]
+    set columns [list $x0 $x]
+    set die [[ord::get_db_block] getDieArea]
     foreach obstacle $::tile_clock_obstacles {
-        lappend levels [expr {[lindex $obstacle 1] - $margin}] [expr {[lindex $obstacle 3] + $margin}]
+        lassign $obstacle xl yl xh yh
+        foreach level [list [expr {$yl - $margin}] [expr {$yh + $margin}]] {
+            if {$level > [$die yMin] && $level < [$die yMax]} {
+                lappend rows $level
+            }
+        }
+        foreach level [list [expr {$xl - $margin}] [expr {$xh + $margin}]] {
+            if {$level > [$die xMin] && $level < [$die xMax]} {
+                lappend columns $level
+            }
+        }
     }
     set best {}
     set best_length -1
-    foreach level $levels {
+    foreach level $rows {
         if {[tile_clock_blocked $x0 $y0 $x0 $level] || [tile_clock_blocked $x0 $level $x $level] || [tile_clock_blocked $x $level $x $y]} continue
-        set length [expr {abs($y0 - $level) + abs($x - $x0) + abs($y - $level)}]
+        set way [list [list $x0 $y0] [list $x0 $level] [list $x $level] [list $x $y]]
+        set length [tile_clock_length $way]
         if {$best_length < 0 || $length < $best_length} {
             set best_length $length
-            set best [list [list $x0 $y0] [list $x0 $level] [list $x $level] [list $x $y]]
+            set best $way
+        }
+    }
+    foreach level $columns {
+        if {[tile_clock_blocked $x0 $y0 $level $y0] || [tile_clock_blocked $level $y0 $level $y] || [tile_clock_blocked $level $y $x $y]} continue
+        set way [list [list $x0 $y0] [list $level $y0] [list $level $y] [list $x $y]]
+        set length [tile_clock_length $way]
+        if {$best_length < 0 || $length < $best_length} {
+            set best_length $length
+            set best $way
         }
     }
     if {$best_length < 0} {
-        return [list [list $x0 $y0] [list $x $y0] [list $x $y]]
+        set best [tile_clock_search $x0 $y0 $x $y [lsort -integer -unique $columns] [lsort -integer -unique $rows]]
     }
-    return $best
+    # Corners where the way goes straight on are dropped.
+    set way [list [lindex $best 0]]
+    foreach point [lrange $best 1 end] {
+        if {$point eq [lindex $way end]} continue
+        if {[llength $way] >= 2} {
+            lassign [lindex $way end-1] xa ya
+            lassign [lindex $way end] xb yb
+            lassign $point xc yc
+            if {($xa == $xb && $xb == $xc) || ($ya == $yb && $yb == $yc)} {
+                lset way end $point
+                continue
+            }
+        }
+        lappend way $point
+    }
+    return $way
+}
+
+# Shortest way over the grid of the given lines, each turn counted as 10 um
+# so that of two equal ways the straighter one wins.
+proc tile_clock_search {x0 y0 x y columns rows} {
+    set turn [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set start [list [lsearch -exact $columns $x0] [lsearch -exact $rows $y0]]
+    set goal [list [lsearch -exact $columns $x] [lsearch -exact $rows $y]]
+    set cost [dict create "$start -" 0]
+    set open [list [list 0 {*}$start -]]
+    set from {}
+    set done {}
+    while {[llength $open]} {
+        set open [lsort -integer -index 0 $open]
+        lassign [lindex $open 0] distance i j heading
+        set open [lrange $open 1 end]
+        if {[dict exists $done "$i $j $heading"]} continue
+        dict set done "$i $j $heading" 1
+        if {[list $i $j] eq $goal} {
+            set way {}
+            set state "$i $j $heading"
+            while {1} {
+                lassign $state i j
+                set way [linsert $way 0 [list [lindex $columns $i] [lindex $rows $j]]]
+                if {![dict exists $from $state]} break
+                set state [dict get $from $state]
+            }
+            return $way
+        }
+        foreach {di dj direction} {1 0 x -1 0 x 0 1 y 0 -1 y} {
+            set ni [expr {$i + $di}]
+            set nj [expr {$j + $dj}]
+            if {$ni < 0 || $nj < 0 || $ni >= [llength $columns] || $nj >= [llength $rows]} continue
+            set xa [lindex $columns $i]
+            set ya [lindex $rows $j]
+            set xb [lindex $columns $ni]
+            set yb [lindex $rows $nj]
+            if {[tile_clock_blocked $xa $ya $xb $yb]} continue
+            set step [expr {$distance + abs($xb - $xa) + abs($yb - $ya) + ($heading ne "-" && $heading ne $direction ? $turn : 0)}]
+            set state "$ni $nj $direction"
+            if {[dict exists $cost $state] && [dict get $cost $state] <= $step} continue
+            dict set cost $state $step
+            dict set from $state "$i $j $heading"
+            lappend open [list $step $ni $nj $direction]
+        }
+    }
+    error "tile_clock: no way along the channels from ($x0, $y0) to ($x, $y)"
 }
 
 # The point at a distance along a way.
@@ -281,6 +379,38 @@ proc tile_clock_along {way distance} {
     return [list $x $y]
 }
 
+# A way that turns back on itself is cut at that corner, so that each net of
+# the tree is as long as the placement estimate takes it to be.
+proc tile_clock_pieces {way} {
+    set pieces {}
+    set piece [list [lindex $way 0]]
+    set sense {x 0 y 0}
+    foreach point [lrange $way 1 end] {
+        lassign [lindex $piece end] xa ya
+        lassign $point xb yb
+        set step [list x [expr {$xb > $xa ? 1 : ($xb < $xa ? -1 : 0)}] y [expr {$yb > $ya ? 1 : ($yb < $ya ? -1 : 0)}]]
+        set back 0
+        foreach axis {x y} {
+            if {[dict get $step $axis] != 0 && [dict get $sense $axis] == -[dict get $step $axis]} {
+                set back 1
+            }
+        }
+        if {$back} {
+            lappend pieces $piece
+            set piece [list [lindex $piece end]]
+            set sense {x 0 y 0}
+        }
+        lappend piece $point
+        foreach axis {x y} {
+            if {[dict get $step $axis] != 0} {
+                dict set sense $axis [dict get $step $axis]
+            }
+        }
+    }
+    lappend pieces $piece
+    return $pieces
+}
+
 # Drive each child from the net, with repeaters at even spacing along its way.
 proc tile_clock_connect {prefix net driver_xy children} {
     set limit [expr {round($::tile_clock_repeat * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -289,17 +419,22 @@ proc tile_clock_connect {prefix net driver_xy children} {
     foreach child $children {
         lassign $child x y iterm node
         set way [tile_clock_way $x0 $y0 $x $y]
-        set length 0
-        for {set k 1} {$k < [llength $way]} {incr k} {
-            lassign [lindex $way $k-1] xa ya
-            lassign [lindex $way $k] xb yb
-            set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+        set spots {}
+        set pieces [tile_clock_pieces $way]
+        foreach piece $pieces {
+            set length [tile_clock_length $piece]
+            set stages [expr {int(ceil(double($length) / $limit)) - 1}]
+            for {set k 1} {$k <= $stages} {incr k} {
+                lappend spots [tile_clock_along $piece [expr {$length * $k / ($stages + 1)}]]
+            }
+            if {$piece ne [lindex $pieces end]} {
+                lappend spots [lindex $piece end]
+            }
         }
-        set stages [expr {int(ceil(double($length) / $limit)) - 1}]
         set feed $net
         set chain {}
-        for {set k 1} {$k <= $stages} {incr k} {
-            lassign [tile_clock_along $way [expr {$length * $k / ($stages + 1)}]] rx ry
+        foreach spot $spots {
+            lassign $spot rx ry
             set name "${prefix}_rep[incr ::tile_clock_count]"
             set repeater [tile_clock_buffer $name $::tile_clock_trunk $rx $ry]
             [$repeater findITerm A] connect $feed
@@ -331,8 +466,37 @@ proc tile_clock_nearest {from taps} {
     return [list $x $y]
 }
 
+# A point inside an obstacle goes to the middle of the nearest channel.
+proc tile_clock_outside {x y} {
+    set margin [expr {6 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach obstacle $::tile_clock_obstacles {
+        lassign $obstacle xl yl xh yh
+        if {$x <= $xl || $x >= $xh || $y <= $yl || $y >= $yh} continue
+        set best {}
+        foreach point [list [list [expr {$xl - $margin}] $y] [list [expr {$xh + $margin}] $y] \
+                           [list $x [expr {$yl - $margin}]] [list $x [expr {$yh + $margin}]]] {
+            lassign $point px py
+            set die [[ord::get_db_block] getDieArea]
+            if {$px <= [$die xMin] || $px >= [$die xMax] || $py <= [$die yMin] || $py >= [$die yMax]} continue
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $px $py]
+            }
+        }
+        return [lrange $best 1 2]
+    }
+    return [list $x $y]
+}
+
 proc tile_clock_tree {prefix from taps} {
     lassign [tile_clock_nearest $from $taps] x y
+    # A node that the way from its feed can reach only by turning back stands
+    # at the turn, so that its wire to the feed runs straight or round one corner.
+    lassign [tile_clock_outside $x $y] x y
+    set pieces [tile_clock_pieces [tile_clock_way {*}$from $x $y]]
+    if {[llength $pieces] > 1} {
+        lassign [lindex $pieces 0 end] x y
+    }
     set name "${prefix}_[incr ::tile_clock_count]"
     set buffer [tile_clock_buffer $name $::tile_clock_trunk $x $y]
     set net [tile_clock_net "${name}_net"]
@@ -506,8 +670,27 @@ set clk [dict get $clock_sinks clk]
 set from [tile_clock_centre_bterm [$block findBTerm clk]]
 set branches {}
 set partition_top ""
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# The partition pins of each row sit in one channel, the lower row's in the
+# bottom channel and the upper row's in the middle one. Each row gets a tree
+# of its own, so that a wire climbs between the rows once, in a free channel,
+# rather than once for each pair of pins across the rows.
 if {[llength $partition_taps]} {
-    set partition_top [tile_clock_tree clktree_clk_part $from $partition_taps]
+    set rows {}
+    foreach tap $partition_taps {
+        dict lappend rows [expr {[lindex $tap 1] > $die_middle ? "upper" : "lower"}] $tap
+    }
+    set partition_top [tile_clock_buffer clktree_clk_part_root $::tile_clock_trunk {*}$from]
+    set net [tile_clock_net clktree_clk_part_root_net]
+    [$partition_top findITerm Y] connect $net
+    set children {}
+    dict for {row taps} $rows {
+        set top [tile_clock_tree clktree_clk_part_$row [tile_clock_centre [$partition_top findITerm Y]] $taps]
+        set input [$top findITerm A]
+        lappend children [list {*}[tile_clock_centre $input] $input $top]
+    }
+    tile_clock_node $partition_top [tile_clock_connect clktree_clk_part_root $net [tile_clock_centre [$partition_top findITerm Y]] $children] trunk
     dict lappend branches clk $partition_top
 }
 
@@ -692,7 +875,7 @@ dict for {node data} $::tile_clock_nodes {
 # branch of the tile's own registers thereby takes up the partition's latency,
 # and axi_clk is brought to clk's registers, since data crosses between the two
 # with no synchronizer.
-set ::tile_clock_pad_delays [dict create $::tile_clock_pad 22.0 $::tile_clock_fine_pad 15.0]
+set ::tile_clock_pad_delays [dict create $::tile_clock_pad 22.0 $::tile_clock_mid_pad 19.0 $::tile_clock_fine_pad 15.0]
 
 proc tile_clock_pad_chain {node masters} {
     set pads [dict get $::tile_clock_nodes $node pads]
@@ -746,16 +929,19 @@ proc tile_clock_learn_pad_delays {} {
 # leaves the rest to its children.
 proc tile_clock_pad_plan {wanted} {
     set slow [dict get $::tile_clock_pad_delays $::tile_clock_pad]
+    set middle [dict get $::tile_clock_pad_delays $::tile_clock_mid_pad]
     set fast [dict get $::tile_clock_pad_delays $::tile_clock_fine_pad]
     set best {}
     set best_total 0.0
-    for {set fine 0} {$fine <= 3} {incr fine} {
-        set coarse [expr {int(floor(($wanted + 2.0 - $fine * $fast) / $slow))}]
-        if {$coarse < 0} continue
-        set total [expr {$coarse * $slow + $fine * $fast}]
-        if {$total > $best_total + 0.5} {
-            set best_total $total
-            set best [concat [lrepeat $coarse $::tile_clock_pad] [lrepeat $fine $::tile_clock_fine_pad]]
+    for {set mid 0} {$mid <= 2} {incr mid} {
+        for {set fine 0} {$fine <= 3} {incr fine} {
+            set coarse [expr {int(floor(($wanted + 2.0 - $fine * $fast - $mid * $middle) / $slow))}]
+            if {$coarse < 0} continue
+            set total [expr {$coarse * $slow + $mid * $middle + $fine * $fast}]
+            if {$total > $best_total + 0.5} {
+                set best_total $total
+                set best [concat [lrepeat $coarse $::tile_clock_pad] [lrepeat $mid $::tile_clock_mid_pad] [lrepeat $fine $::tile_clock_fine_pad]]
+            }
         }
     }
     return $best
@@ -768,16 +954,16 @@ proc tile_clock_plan_delay {masters} {
     return [tcl::mathop::+ 0.0 {*}[lmap master $masters {dict get $::tile_clock_pad_delays $master}]]
 }
 
-proc tile_clock_balance {node target} {
+proc tile_clock_balance {node target tolerance} {
     set range [dict get $::tile_clock_nodes $node range]
     set present [lmap pad [dict get $::tile_clock_nodes $node pads] {[$pad getMaster] getName}]
     set missing [expr {$target - [lindex $range 1]}]
     set shift 0.0
     set changed 0
-    if {abs($missing) > $::tile_clock_tolerance} {
+    if {abs($missing) > $tolerance} {
         set plan [tile_clock_pad_plan [expr {max(0.0, [tile_clock_plan_delay $present] + $missing)}]]
         set shift [expr {[tile_clock_plan_delay $plan] - [tile_clock_plan_delay $present]}]
-        if {abs($shift) > $::tile_clock_tolerance} {
+        if {abs($shift) > $tolerance} {
             set changed [tile_clock_pad_chain $node $plan]
         } else {
             set shift 0.0
@@ -785,7 +971,7 @@ proc tile_clock_balance {node target} {
     }
     foreach child [dict get $::tile_clock_nodes $node children] {
         if {[dict exists $::tile_clock_nodes $child]} {
-            incr changed [tile_clock_balance $child [expr {$target - $shift}]]
+            incr changed [tile_clock_balance $child [expr {$target - $shift}] $tolerance]
         }
     }
     return $changed
@@ -848,9 +1034,13 @@ if {$partition_top ne ""} {
     set allowed [expr {$::tile_clock_insertion_limit - $::tile_clock_partition_late - $::tile_clock_margin}]
     set pin_target [expr {min($tile_latest - $middle, $allowed)}]
     set pin_latest [lindex [dict get $found $partition_top] 1]
-    if {$pin_target < $pin_latest} {
+    # The smallest pad is some 15 ps, so pins that arrive a few ps before the
+    # latest could not be padded to it. The target lies a little later, so that
+    # those stay unpadded and the rest are padded to within a few ps.
+    set pin_floor [expr {$pin_latest + $::tile_clock_pin_slack}]
+    if {$pin_target < $pin_floor} {
         puts [format "tile_clock: the partition pins arrive at %.1f ps unpadded, later than the %.1f ps wanted" $pin_latest $pin_target]
-        set pin_target $pin_latest
+        set pin_target $pin_floor
     }
     dict set targets $partition_top $pin_target
     # Registers that the tree reaches early are padded to the middle of the
@@ -872,7 +1062,7 @@ if {$partition_top ne ""} {
 for {set round 1} {$round <= 8} {incr round} {
     set changed 0
     dict for {top target} $targets {
-        incr changed [tile_clock_balance $top $target]
+        incr changed [tile_clock_balance $top $target [expr {$top eq $partition_top ? $::tile_clock_pin_tolerance : $::tile_clock_tolerance}]]
     }
     puts "tile_clock: round $round, $changed pad chains rebuilt"
     if {!$changed} break
