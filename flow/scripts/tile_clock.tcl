@@ -39,7 +39,6 @@ set ::tile_clock_slew 75.0
 set ::tile_clock_trunk_slew 50.0
 set ::tile_clock_tolerance 6.0
 set ::tile_clock_pin_tolerance 3.0
-set ::tile_clock_pin_slack 8.0
 
 # PARTITION INSERTION DELAY
 # The partition's flops sit some way behind its clock pin (earliest and latest,
@@ -1034,13 +1033,9 @@ if {$partition_top ne ""} {
     set allowed [expr {$::tile_clock_insertion_limit - $::tile_clock_partition_late - $::tile_clock_margin}]
     set pin_target [expr {min($tile_latest - $middle, $allowed)}]
     set pin_latest [lindex [dict get $found $partition_top] 1]
-    # The smallest pad is some 15 ps, so pins that arrive a few ps before the
-    # latest could not be padded to it. The target lies a little later, so that
-    # those stay unpadded and the rest are padded to within a few ps.
-    set pin_floor [expr {$pin_latest + $::tile_clock_pin_slack}]
-    if {$pin_target < $pin_floor} {
+    if {$pin_target < $pin_latest} {
         puts [format "tile_clock: the partition pins arrive at %.1f ps unpadded, later than the %.1f ps wanted" $pin_latest $pin_target]
-        set pin_target $pin_floor
+        set pin_target $pin_latest
     }
     dict set targets $partition_top $pin_target
     # Registers that the tree reaches early are padded to the middle of the
