@@ -53,7 +53,7 @@ $(TILE_LATENCY_FILE): $(TILE_ABSTRACT)/rht_subch.lef $(TILE_ROOT)/scripts/partit
 	mkdir -p $(@D)
 	PARTITION_VIEWS=$(abspath $(TILE_ABSTRACT)) PARTITION_LIB_DIR=$(TILE_FLOW_HOME)/platforms/asap7/lib/NLDM \
 		PARTITION_LATENCY_FILE=$@ sta -no_init -no_splash -exit $(TILE_ROOT)/scripts/partition_latency.tcl
-TILE_GRT_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl)
+TILE_GRT_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl tile_trunk_guides.tcl)
 TILE_FINAL_INPUTS = $(TILE_SCRIPTS)/tile_final_report.tcl
 TILE_ECO_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl tile_eco.tcl eco_route.tcl)
 

@@ -93,6 +93,9 @@ export TILE_SDC_FILE = $(TILE_HOME)/constraints/rht_tile_func.sdc
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_route_layers.tcl
+# The global router lays some trunk segments below M6 in spite of the layer
+# range, and tile_trunk_guides.tcl moves their guides up before the guides are saved.
+export POST_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_trunk_guides.tcl
 # The kit's technology LEF has no antenna rules, and the repair loop spent a
 # quarter of an hour finding nothing.
 export SKIP_ANTENNA_REPAIR = 1
