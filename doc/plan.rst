@@ -483,11 +483,11 @@ together in one SDC, with no clock groups and no synchronizers between them. The
 clocks, in both modes, which gives 53 ps for setup and 28 ps for hold there.
 
 ``clk`` enters near the middle of the bottom edge. Its trunk runs on M6 along the
-channels and on M7 across them, to the clock pin of each partition and to the
-clock gates of the tile. Inside a partition the trunk continues on M5 and M6 from
-the clock pin to the clock gates. Of the 600 ps from the port to any register,
-about 280 ps are spent in the tile up to a partition clock pin and 320 ps inside
-the partition. The tile registers are balanced to the insertion of the
+horizontal channels and on M7 along the vertical ones, to the clock pin of each
+partition and to the clock gates of the tile. Inside a partition the trunk
+continues on M5 and M6 from the clock pin to the clock gates. Of the 600 ps from
+the port to any register, about 280 ps are spent in the tile up to a partition
+clock pin and up to 291 ps inside the partition. The tile registers are balanced to the insertion of the
 partitions, which keeps the skew over the flat tile, registers of both levels
 together, within 100 ps. ``axi_clk`` enters on the left edge and only reaches
 the upper-left region.
@@ -505,17 +505,25 @@ registers at FF instead (run cts-1).
 
 The tile's tree is built by our own script before the stock step, which then
 finds the clock nets buffered. It reads each latency as flat timing does, midway
-between early and late arrival at SS. The partition's flops sit 225 to 279 ps
-behind its clock pin (flat timing of run route-1), so the partition pins are
-reached by 296 ps at most (600 ps less 279 ps and 25 ps of margin), and the
-tile's registers are balanced to the middle of the partition's flops, or to the
-latest unpadded tile register if that is later. The Liberty view's minimum
-clock tree path (172.8 ps) is an SRAM clock pin and is not used. Repeaters are
-spaced evenly along a way that crosses no partition, since M6 is blocked over
-the partitions and a straight M6 wire across one routed at twice its estimated
-delay. On the tile's placement with global-route parasitics this gave 586.8 ps of
-insertion and 72.4 ps of flat flop skew, against 630.7 ps and 92.5 ps for the
-first version of the script, which balanced to the Liberty's range.
+between early and late arrival at SS. The partition's flops sit 216 to 291 ps
+behind its clock pin, as ``partition_latency.tcl`` measures them on the
+partition's hand-off set, so the partition pins are reached by 284 ps at most
+(600 ps less 291 ps and 25 ps of margin), and the tile's registers are balanced
+to the middle of the partition's flops, or to the latest unpadded tile register
+if that is later. The Liberty view's minimum clock tree path is an SRAM clock
+pin and is not used.
+
+Every layer is blocked over the partitions, so the trunk keeps to the channels.
+Repeaters are spaced evenly, up to 180 um apart, along a way that follows the
+middle of the channels, and a way that turns back on itself gets a repeater at
+the turn, so that each net is as long as its placement estimate. Each row of
+partition pins has a subtree of its own below one root at the port, the lower
+row's in the bottom channel and the upper row's in the middle channel, so the
+trunk climbs between the rows once, in the channel beside the port. Pads of
+about 15, 19 and 22 ps bring the partition pins within a few ps of the latest.
+On the tile's placement this gave 575.1 ps of insertion and 85.6 ps of flat flop
+skew, and flat timing of the routed tile read 572.8 ps and 90.8 ps (record
+closure-9).
 
 Port budgets
 ------------
@@ -715,8 +723,9 @@ routed database, and each must be 0.
    * - Clock trunks stay on M6 and M7 in the tile, from the port to the clock
        pin of each partition and to the clock gates of the tile, and on M5 and M6
        in a partition, from its clock pin to its clock gates.
-     - The trunk nets get their layer range before global routing and keep it
-       through all repairs and ECOs.
+     - The trunk nets get their layer range before global routing, the tile's
+       trunk guides are moved up to M6 and M7 after it, and the nets keep their
+       wires through all repairs and ECOs.
      - Trunk wire on any other layer, beyond pin access (within 1 um of a pin of
        the net).
 

@@ -4,7 +4,7 @@ TILE_BUILD := $(TILE_ROOT)/build/rht_tile
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/rht_tile/base
 TILE_STAMPS := $(TILE_BUILD)/stamps
 
-TILE_NUM_CORES ?= 6
+TILE_NUM_CORES ?= 8
 TILE_FLOW_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME is not set: it must point at OpenROAD-flow-scripts/flow))
 
 # CELL SELECTION
