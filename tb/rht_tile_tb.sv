@@ -17,6 +17,7 @@ module rht_tile_tb;
   localparam int GEN_BANKS  = 1;
   localparam int GEN_SET    = 2;
   localparam int GEN_EDGE   = 3;
+  localparam int GEN_LANE   = 4;          // random rows of one sub-bank, so every ACT meets the last
 
   // CLOCKS AND RESETS
   real    period_ns;
@@ -537,6 +538,11 @@ module rht_tile_tb;
         a.rank = 1'($urandom);
         a.bank = 5'($urandom);
         a.row  = 17'(edge_rows[$urandom_range(9)]);
+      end
+      GEN_LANE: begin
+        a.rank = 1'($urandom);
+        a.bank = 5'($urandom);
+        a.row  = {14'($urandom), gen_set[s][2:0]};
       end
       default: begin
         a.rank = 1'($urandom);
@@ -1448,6 +1454,7 @@ module rht_tile_tb;
   endtask
 
   task automatic run_hammer();
+    longint start;
     watchdog_limit = 14000;
     write_register(ADDR_THRESHOLD, 20);
     for (int s = 0; s < 8; s++) set_returns(s, 2, 6);
@@ -1497,7 +1504,32 @@ module rht_tile_tb;
     wait_directed();
     settle();
     check_counters();
+
+    // OFFERS IN EVERY CYCLE
+    // Random rows of one sub-bank on every sub-channel, which hold each to one ACT in two
+    // cycles, until each has counted more than 2048 ACTs and 2048 stall cycles. The carry
+    // into bit 11 of events 0 and 6 is then read back.
+    start = cycle;
+    for (int s = 0; s < 8; s++) begin
+      gen_set[s] = 11'(s);
+      set_traffic(s, 1, GEN_LANE, -1, 1, 1);
+    end
+    while (!counts_past(EVT_ACT, 2100) || !counts_past(EVT_STALL, 2100)) tick();
+    stop_traffic();
+    for (int s = 0; s < 8; s++) begin
+      $display("note: sub-channel %0d after %0d cycles of offers: ACTs %0d stalls %0d", s, cycle - start,
+               model.counter(s, EVT_ACT), model.counter(s, EVT_STALL));
+    end
+    settle();
+    check_counters();
   endtask
+
+  function automatic bit counts_past(int e, int bound);
+    for (int s = 0; s < 8; s++) begin
+      if (model.counter(s, e) <= bound) return 0;
+    end
+    return 1;
+  endfunction
 
   task automatic run_rows();
     watchdog_limit = 16000;
