@@ -1828,6 +1828,24 @@ module rht_tile_tb;
     wait_directed();
     push(1, 3311, 1, 7, 1);
     wait_directed();
+
+    // EVERY ENTRY FREED AND TAKEN AGAIN
+    // Four pairs of victims take all eight entries, which wait for want of credits. Their
+    // flagged ACTs free every entry, and four pairs in the other rank must then take all
+    // eight again with none lost. The rows of one round lie in disjoint sets.
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 2; s < 8; s++) begin
+        for (int k = 0; k < 4; k++) push(s, 17'(8000 + 40 * k), 1'(round), 5'(20 + s), 0, 5);
+      end
+      wait_directed();
+      for (int s = 2; s < 8; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          push(s, 17'(7999 + 40 * k), 1'(round), 5'(20 + s), 1);
+          push(s, 17'(8001 + 40 * k), 1'(round), 5'(20 + s), 1);
+        end
+      end
+      wait_directed();
+    end
     check_counters();
 
     // CREDITS RUN OUT AND COME BACK
