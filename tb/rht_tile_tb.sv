@@ -1970,9 +1970,16 @@ module rht_tile_tb;
       hammer(0, 10000, 11, 0, 0);
       hammer(1, 20000, 13, 1, 1);
       push(3, 100, 0, 8, 0, 11);
+
+      // Each of these victims is the only row of its sub-bank that these ACTs write, so
+      // it is the last word written there when the window ends
+      hammer(4, 40005, 11, 0, 4);
+      hammer(7, 70002, 11, 1, 9);
       wait_taken(0);
       wait_taken(1);
       wait_taken(3);
+      wait_taken(4);
+      wait_taken(7);
       while (!boundary_on) tick();
       while (boundary_on) tick();
     end
