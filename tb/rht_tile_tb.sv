@@ -2011,7 +2011,42 @@ module rht_tile_tb;
     end
     stop_traffic();
     settle();
+
+    // EVERY UPPER WORD ADDRESS ACROSS A WINDOW END
+    // Each window takes the next rank and upper two bank bits, which form the upper four
+    // bits of the word address, on every sub-channel. Its three ACTs leave a row at the
+    // weight in the set that each sub-bank writes last, and the same ACTs after the window
+    // end must count those rows from zero again.
+    set_weights(4, 4);
+    write_register(ADDR_THRESHOLD, 6);
+    while (cycle - base_high < 200) tick();
+    write_window(100);
+    for (int group = 0; group <= 16; group++) begin
+      while (!boundary_on) tick();
+      while (boundary_on) tick();
+      for (int s = 0; s < 8; s++) begin
+        if (group > 0) last_writes(s, group - 1);
+        if (group < 16) last_writes(s, group);
+      end
+      for (int s = 0; s < 8; s++) wait_taken(s);
+    end
+    settle();
     check_counters();
+  endtask
+
+  // ACTs at rows 32m+2, 32m+38 and 32m+64, in this order, add once to each of twelve
+  // rows. In every sub-bank the set written last holds one of those rows, also where the
+  // last update there is a clear.
+  task automatic last_writes(int s, int group);
+    bit        rank;
+    bit [4:0]  bank;
+    bit [16:0] base;
+    rank = 1'(group >> 3);
+    bank = {3'(group), 2'(s)};
+    base = 17'(32 * (40 + 4 * s));
+    push(s, base + 2, rank, bank);
+    push(s, base + 38, rank, bank);
+    push(s, base + 64, rank, bank);
   endtask
 
   task automatic run_core_reset();
