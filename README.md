@@ -48,12 +48,14 @@ the ICGx4 and ICGx5 clock gates of the tile's tree; with the models (commit
 9e27fe1) it passes on the same netlist, and the summary was written again with
 that result.
 
-Mutants that the bench does not catch, from run signoff-4 (the rates pass, but
-each is a weakness of the bench that no test yet covers): at the partition, 7
-(a sub-bank's SRAM write enable stuck at 1) and 21 (a bit of the victim table's
-pick index stuck at 1); at the tile, 21 (an epoch array's write valid stuck at
-1), 95 (bit 11 of an event counter's adder input stuck at 0) and 105 (a victim
-table release bit stuck at 0).
+The tile's survivors of run signoff-4 (mutants 21, 95 and 105) are caught by
+bench tests added since (run function-2: 30 of 30 and 20 of 20). Three partition
+mutants still survive, and no test written from the specification can catch
+them: 7 (a sub-bank's SRAM write enable stuck at 1) and 24 (a sub-bank's verdict
+valid stuck at 1) change nothing at the ports, and 21 (a bit of the victim
+table's pick index stuck at 1) changes only the order of waiting refresh
+requests, which the specification leaves free. Record function-2 gives the
+reasons.
 
 The RTL is frozen at commit f09c715. One change followed, at commit 889977b: a
 registered copy of the core reset for each port group, because the core reset
@@ -80,7 +82,7 @@ estimates (e).
 | clock trunk wire off its layers | 0 | 31.171 um off M5-M6 (open) | 2,459.612 um off M6-M7 (open) |
 | scan shift, 100 MHz | every chain | 4 chains of 1545/1546/1546/1546 pass | 36 chains pass; tile chains 1342/1343/1343/181 |
 | coverage, lines and branches | 90% | 99.6%, 98.4% | 99.8%, 99.0% |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | 96.7%, 90% |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | 100%, 100% (function-2) |
 | power on the bench workload, TT | | 58.72 mW (e) | 479.7 mW (e) |
 
 The partition is 133.440 x 166.848 um (22,264 um2) with 47,495 placed cells. The
