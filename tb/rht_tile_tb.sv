@@ -2011,6 +2011,7 @@ module rht_tile_tb;
     end
     stop_traffic();
     settle();
+    check_counters();
 
     // EVERY UPPER WORD ADDRESS ACROSS A WINDOW END
     // Each window takes the next rank and upper two bank bits, which form the upper four
