@@ -234,7 +234,7 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
      - 22,264 / 271,791 die
    * - function-2
      - both
-     - 5a675ab
+     - 1fc57b9
      - bench 16/16 and 15/15; mutants 30/30 and 20/20 tile, 27/30 and 20/20 partition (7 and 24 equivalent, 21 only reorders requests); coverage unchanged
      -
      -
