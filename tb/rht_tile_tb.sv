@@ -17,6 +17,7 @@ module rht_tile_tb;
   localparam int GEN_BANKS  = 1;
   localparam int GEN_SET    = 2;
   localparam int GEN_EDGE   = 3;
+  localparam int GEN_LANE   = 4;          // random rows of one sub-bank, so every ACT meets the last
 
   // CLOCKS AND RESETS
   real    period_ns;
@@ -537,6 +538,11 @@ module rht_tile_tb;
         a.rank = 1'($urandom);
         a.bank = 5'($urandom);
         a.row  = 17'(edge_rows[$urandom_range(9)]);
+      end
+      GEN_LANE: begin
+        a.rank = 1'($urandom);
+        a.bank = 5'($urandom);
+        a.row  = {14'($urandom), gen_set[s][2:0]};
       end
       default: begin
         a.rank = 1'($urandom);
@@ -1448,6 +1454,7 @@ module rht_tile_tb;
   endtask
 
   task automatic run_hammer();
+    longint start;
     watchdog_limit = 14000;
     write_register(ADDR_THRESHOLD, 20);
     for (int s = 0; s < 8; s++) set_returns(s, 2, 6);
@@ -1497,7 +1504,32 @@ module rht_tile_tb;
     wait_directed();
     settle();
     check_counters();
+
+    // OFFERS IN EVERY CYCLE
+    // Random rows of one sub-bank on every sub-channel, which hold each to one ACT in two
+    // cycles, until each has counted more than 2048 ACTs and 2048 stall cycles. The carry
+    // into bit 11 of events 0 and 6 is then read back.
+    start = cycle;
+    for (int s = 0; s < 8; s++) begin
+      gen_set[s] = 11'(s);
+      set_traffic(s, 1, GEN_LANE, -1, 1, 1);
+    end
+    while (!counts_past(EVT_ACT, 2100) || !counts_past(EVT_STALL, 2100)) tick();
+    stop_traffic();
+    for (int s = 0; s < 8; s++) begin
+      $display("note: sub-channel %0d after %0d cycles of offers: ACTs %0d stalls %0d", s, cycle - start,
+               model.counter(s, EVT_ACT), model.counter(s, EVT_STALL));
+    end
+    settle();
+    check_counters();
   endtask
+
+  function automatic bit counts_past(int e, int bound);
+    for (int s = 0; s < 8; s++) begin
+      if (model.counter(s, e) <= bound) return 0;
+    end
+    return 1;
+  endfunction
 
   task automatic run_rows();
     watchdog_limit = 16000;
@@ -1796,6 +1828,24 @@ module rht_tile_tb;
     wait_directed();
     push(1, 3311, 1, 7, 1);
     wait_directed();
+
+    // EVERY ENTRY FREED AND TAKEN AGAIN
+    // Four pairs of victims take all eight entries, which wait for want of credits. Their
+    // flagged ACTs free every entry, and four pairs in the other rank must then take all
+    // eight again with none lost. The rows of one round lie in disjoint sets.
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 2; s < 8; s++) begin
+        for (int k = 0; k < 4; k++) push(s, 17'(8000 + 40 * k), 1'(round), 5'(20 + s), 0, 5);
+      end
+      wait_directed();
+      for (int s = 2; s < 8; s++) begin
+        for (int k = 0; k < 4; k++) begin
+          push(s, 17'(7999 + 40 * k), 1'(round), 5'(20 + s), 1);
+          push(s, 17'(8001 + 40 * k), 1'(round), 5'(20 + s), 1);
+        end
+      end
+      wait_directed();
+    end
     check_counters();
 
     // CREDITS RUN OUT AND COME BACK
@@ -1920,9 +1970,16 @@ module rht_tile_tb;
       hammer(0, 10000, 11, 0, 0);
       hammer(1, 20000, 13, 1, 1);
       push(3, 100, 0, 8, 0, 11);
+
+      // Each of these victims is the only row of its sub-bank that these ACTs write, so
+      // it is the last word written there when the window ends
+      hammer(4, 40005, 11, 0, 4);
+      hammer(7, 70002, 11, 1, 9);
       wait_taken(0);
       wait_taken(1);
       wait_taken(3);
+      wait_taken(4);
+      wait_taken(7);
       while (!boundary_on) tick();
       while (boundary_on) tick();
     end
@@ -1955,6 +2012,42 @@ module rht_tile_tb;
     stop_traffic();
     settle();
     check_counters();
+
+    // EVERY UPPER WORD ADDRESS ACROSS A WINDOW END
+    // Each window takes the next rank and upper two bank bits, which form the upper four
+    // bits of the word address, on every sub-channel. Its three ACTs leave a row at the
+    // weight in the set that each sub-bank writes last, and the same ACTs after the window
+    // end must count those rows from zero again.
+    set_weights(4, 4);
+    write_register(ADDR_THRESHOLD, 6);
+    while (cycle - base_high < 200) tick();
+    write_window(100);
+    for (int group = 0; group <= 16; group++) begin
+      while (!boundary_on) tick();
+      while (boundary_on) tick();
+      for (int s = 0; s < 8; s++) begin
+        if (group > 0) last_writes(s, group - 1);
+        if (group < 16) last_writes(s, group);
+      end
+      for (int s = 0; s < 8; s++) wait_taken(s);
+    end
+    settle();
+    check_counters();
+  endtask
+
+  // ACTs at rows 32m+2, 32m+38 and 32m+64, in this order, add once to each of twelve
+  // rows. In every sub-bank the set written last holds one of those rows, also where the
+  // last update there is a clear.
+  task automatic last_writes(int s, int group);
+    bit        rank;
+    bit [4:0]  bank;
+    bit [16:0] base;
+    rank = 1'(group >> 3);
+    bank = {3'(group), 2'(s)};
+    base = 17'(32 * (40 + 4 * s));
+    push(s, base + 2, rank, bank);
+    push(s, base + 38, rank, bank);
+    push(s, base + 64, rank, bank);
   endtask
 
   task automatic run_core_reset();
