@@ -121,6 +121,33 @@ repair_design -verbose
 repair_timing -setup -setup_margin $margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
+# HOLD AT PARTITION OUTPUTS
+# The partition's Liberty view reads a path from a partition output about 12 ps
+# longer at FF than flat timing does: in run signoff-5 five event-stage registers
+# read +10.2 ps here and -2.1 ps flat. Those endpoints keep 16 ps, with a buffer
+# in front of the register's data pin.
+set partition_margin 16.0
+set hold_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $partition_margin] {
+        set start [sta::sta_to_db_pin [get_property $path startpoint]]
+        if {$start eq "NULL" || ![[[$start getInst] getMaster] isBlock]} continue
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    if {![llength $endpoints]} break
+    foreach endpoint [lsort -unique $endpoints] {
+        set pin [sta::sta_to_db_pin [get_pins $endpoint]]
+        lassign [[$pin getInst] getLocation] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_pins $endpoint]] \
+            -load_pins [get_pins $endpoint] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name tile_eco_hold$hold_buffers -net_name tile_eco_hold$hold_buffers
+        incr hold_buffers
+    }
+}
+puts "tile_eco: $hold_buffers hold buffers at partition outputs"
+report_worst_slack -min
+
 # Point halfway along the routed wire of a net, from the driver's pin to the
 # centre of the given load pins: the wire's segments become a graph, split
 # wherever a point lies inside another segment, and the shortest path between
