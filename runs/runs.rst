@@ -232,6 +232,26 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
      - 0
      - 0
      - 22,264 / 271,791 die
+   * - tile-trunk-1
+     - rht_tile
+     - 2d45648
+     - tree to final at 8 threads, base variant; partition edge strips blocked, tree in the channels (record closure-9); flat clk 572.8 ps insertion, 90.8 ps skew
+     - +9.1 flat
+     - 0
+     - -8.8 flat, before the ECO
+     - 0
+     - not run
+     - 271,791 die
+   * - tile-trunk-2
+     - rht_tile
+     - 2d45648 and the guide step of 41f49ef
+     - detailed route of tile-trunk-1's global route after ``tile_trunk_guides.tcl``, at 4 threads; trunk wire off M6-M7 54.731 um (465.433 um in tile-trunk-1)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 271,791 die
    * - function-2
      - both
      - 1fc57b9

@@ -15,16 +15,16 @@ rht_subch,timed_endpoints,26094
 rht_subch,wire_length_um,301276
 rht_tile,bench_act_rate_permille,500
 rht_tile,bench_act_to_refresh_cycles,9
-rht_tile,cell_area_um2,3969.48
+rht_tile,cell_area_um2,3837.82
 rht_tile,core_area_um2,269334
 rht_tile,die_area_um2,271791
 rht_tile,excepted_endpoints,8
 rht_tile,exceptions,10
-rht_tile,hold_slack_ns,0.005934
+rht_tile,hold_slack_ns,0.005304
 rht_tile,max_delays_ns,3.333
 rht_tile,period_ns,1.111
-rht_tile,power_mw,479.689
-rht_tile,setup_slack_ns,0.047562
+rht_tile,power_mw,479.816
+rht_tile,setup_slack_ns,0.03734
 rht_tile,synth_cells,19554
 rht_tile,timed_endpoints,18646
-rht_tile,wire_length_um,332027
+rht_tile,wire_length_um,329967
