@@ -27,15 +27,15 @@ synchronizer, and sign-off covers an offset of 20 ps and no more.
 
 The arrivals below are at SS, with no source latency at the pins. Sign-off
 gives the first two rows, and our flat timing of both levels' netlists and
-parasitics the last two (run signoff-4, estimates).
+parasitics the last two (run signoff-6, estimates).
 
 .. csv-table::
    :header: "Figure", "``clk``", "``axi_clk``"
 
-   "mean arrival at the port registers, the reference of the port budgets", 488.7 ps, 497.9 ps
-   spread of the port registers about that mean, 53.6 ps, 12.6 ps
-   "insertion to the latest register, flat (limits 600 ps and 710 ps)", "612.5 ps, over the limit", 504.6 ps
-   "skew among all registers, flat (limit 100 ps)", "173.6 ps, over the limit", 19.4 ps
+   "mean arrival at the port registers, the reference of the port budgets", 501.8 ps, 524.4 ps
+   spread of the port registers about that mean, 28.2 ps, 10.0 ps
+   "insertion to the latest register, flat (limits 600 ps and 710 ps)", 572.8 ps, 530.1 ps
+   "skew among all registers, flat (limit 100 ps)", 90.8 ps, 15.6 ps
 
 The Liberty views of both levels are written from the routed layout with
 propagated clocks and no source latency, so their arcs already hold the
@@ -297,7 +297,7 @@ The compliance report goes with the set whatever its verdict. Each count must be
 
    unpadded instances, 0, 0
    wire on reserved M7 tracks, 0 um, 0 um
-   "clock trunk wire off its layers, beyond pin access", 31.171 um, "2,459.612 um"
+   "clock trunk wire off its layers, beyond pin access", 31.171 um, 54.731 um
 
 Two things about the views need care:
 
@@ -305,6 +305,10 @@ Two things about the views need care:
   puts one obstruction over the whole box on each layer that the tile uses. It
   shows the notch and the reserved M7 tracks as blocked, although the layout
   leaves both free. The SoC must take them from these notes.
+- The partition's LEF leaves its core margin, 1.08 um at each side edge, open
+  on M1 to M6. The tile blocks those strips in its own flow, so that nothing of
+  the tile runs over a partition below M7. Any other user of the partition's
+  views must do the same.
 - The SDCs set their port delays through ``at_mean_arrival`` from
   ``/opt/signoff/sdc.tcl``, which comes with the installed sign-off command.
   Elsewhere the delays must be set against the mean arrivals under Clocks.
@@ -330,10 +334,7 @@ notes rest on items that no run of ours checks in full:
 - DRC, which sign-off runs on a sample of windows (48 of 238
   in the partition, 548 of 2,738 in the tile) and judges only
   on the rules that a stock ASAP7 block keeps.
-- Flat clock insertion and skew of ``clk``, 612.5 ps and 173.6 ps at SS against
-  600 ps and 100 ps, set by 64 link-stage registers of the tile in the channels;
-  flat setup and hold pass. A SoC that times the tile flat must allow for them.
-- Clock trunk wire off its layers: 31.171 um in each partition and 2,459.612 um
+- Clock trunk wire off its layers: 31.171 um in each partition and 54.731 um
   in the tile, against 0.
 - Antennas, for which the kit's technology LEF has no rules.
 - Test, which our checks cover only by a shift simulation of every chain. No

@@ -252,6 +252,26 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
      - 0
      - not run
      - 271,791 die
+   * - signoff-5
+     - both
+     - 8a32126 (tile from the tree stage at 8 threads, 41f49ef), 6731398 (partition stages)
+     - ``make signoff SIGNOFF_RECORD=--record``: SIGNOFF PASS at both levels (28 and 29 checks); flat clk insertion 572.8 ps and skew 90.8 ps pass; flat hold -2.1 ps at FF on 5 event-stage registers fed from partition outputs (not in pending); trunk wire off M6-M7 54.731 um
+     - +8.9 / +37.3
+     - 0
+     - +9.6 / +10.2 (+6.6 at SS)
+     - 0
+     - 0 (48 of 238 / 548 of 2,738 windows)
+     - 22,264 / 271,791 die
+   * - signoff-6
+     - both
+     - 3cb75ca (tile ECO of b1c693f, bench of function-2)
+     - ``make signoff SIGNOFF_RECORD=--record``: SIGNOFF PASS at both levels (28 and 29 checks); every own script passes but for off-layer trunk wire (pending); flat setup +9.1 ps, hold +4.1 ps, clk insertion 572.8 ps, skew 90.8 ps; tile mutants 30 of 30 and 20 of 20
+     - +8.9 / +37.3
+     - 0
+     - +9.6 / +10.2 (+5.3 at SS)
+     - 0
+     - 0 (48 of 238 / 548 of 2,738 windows)
+     - 22,264 / 271,791 die
    * - function-2
      - both
      - 1fc57b9

@@ -108,3 +108,64 @@ SPEF; its 23 hold misses at FF (-8.8 ps) are scan and configuration paths inside
 the tile, which the ECO stage repairs. The remaining off-layer wire of
 tile-trunk-2 is mostly ``clktree_clk_tile_563_net`` (27.5 um of M4 in the bottom
 channel below partition 0), where the detailed router left the M6 guide.
+
+Closing runs
+------------
+
+Run signoff-5 (``make signoff SIGNOFF_RECORD=--record`` on commit 8a32126, the
+tile rebuilt from its tree stage at 8 threads with the guide step of commit
+41f49ef) passed sign-off at both levels, and flat clock insertion and skew
+passed. Flat hold did not:
+
+::
+
+   flat-timing  FAIL setup WNS 9.1 ps, hold WNS -2.1 ps, ... clk insertion 572.8 ps, clk skew 90.8 ps [not in signoff/pending: flat_hold]
+
+The five endpoints are event-stage registers of the tile fed from partition
+outputs (``g_subch[5].u_subch/evt_parity[0]`` to ``stage1_events[101]`` and four
+more). The tile's sign-off read the same path at +10.2 ps at FF, through the
+partition's Liberty view, 12.3 ps more than flat timing, as record closure-5
+found for inputs of the partition. The tile's ECO now keeps 16 ps of hold at
+every register fed from a partition output, with a ``BUFx2`` before its data pin
+(commit b1c693f, 9 buffers). Run signoff-6 (commit 3cb75ca, which also carries
+the bench tests of record function-2) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-4
+     - signoff-6
+   * - tile setup, func, SS / TT / FF (ps)
+     - +47.6 / +258.1 / +363.2
+     - +37.3 / +246.6 / +352.9
+   * - tile hold, func, SS / TT / FF (ps)
+     - +11.0 / +15.6 / +5.9
+     - +5.3 / +12.9 / +10.2
+   * - tile slew, worst at SS (ps)
+     - 313.1
+     - 317.6
+   * - clock port skew of ``clk`` at SS (ps)
+     - 53.6 at a mean of 488.7
+     - 28.2 at a mean of 501.8
+   * - flat setup at SS / hold at FF (ps)
+     - +9.0 / +0.8
+     - +9.1 / +4.1
+   * - flat clk insertion / skew at SS (ps)
+     - 612.5 / 173.6
+     - 572.8 / 90.8
+   * - flat axi_clk insertion / skew at SS (ps)
+     - 504.6 / 19.4
+     - 530.1 / 15.6
+   * - trunk wire off M6-M7 (um)
+     - 2,459.612
+     - 54.731
+   * - tile power at TT (mW)
+     - 479.7
+     - 479.8
+
+Both levels pass sign-off in signoff-6 (28 and 29 checks), and every own script
+passes but for the trunk wire of both levels, which stays in
+``signoff/pending``. The tile's worst hold is now +5.3 ps at SS, on the
+``act_row`` input into a port register, which the ECO does not treat. The
+partition's own trunk wire (31.171 um) was not worked on.

@@ -14,48 +14,39 @@ hooks.
 
 ## Status
 
-Release 1.0. Both levels pass sign-off: `make signoff SIGNOFF_RECORD=--record`
-(run signoff-4) ends in SIGNOFF PASS at `rht_subch` (29 checks passed, 5 not
-applicable) and at `rht_tile` (29 passed, 5 not applicable), and
-`signoff run --release` passes on both levels with the same databases (run
-release-1: 29 and 30 checks). Each level is judged as its ECO variant: the
-routed block after one scripted ECO round (`make subch-eco`, `make tile-eco`).
-Three targets of our own scripts are still missed and listed below, so the whole
-of `make signoff` ends in MAKE SIGNOFF OPEN.
+Both levels pass sign-off: `make signoff SIGNOFF_RECORD=--record` (run
+signoff-6, on commit 3cb75ca) ends in SIGNOFF PASS at `rht_subch` (28 checks
+passed, 6 not applicable) and at `rht_tile` (29 passed, 5 not applicable). Each
+level is judged as its ECO variant: the routed block after one scripted ECO round
+(`make subch-eco`, `make tile-eco`). Flat timing of both levels now passes, clock
+insertion and skew included. Two targets of our own DFM script are still missed
+and listed below, so the whole of `make signoff` ends in MAKE SIGNOFF OPEN.
 
-Run signoff-4 is `make signoff` on commit 70e1f46. It rebuilt the tile from its
-final stage (the tile ECO of commit 8e5f562), and took the partition's stages,
-unchanged in content since commit 6731398, from run signoff-2 of the same build
-folder, which built both levels from synthesis. Release 1.0 is the commit tagged
-`release-1.0`, which adds only records and documents to the run's code. The partition's hand-off manifest names commit 6731398 and the
-tile's names 98efd54. The figures below come from run signoff-4 unless
+Run signoff-6 rebuilt the tile from its ECO stage, and took the tile's earlier
+stages from the closing build of commit 41f49ef (tree stage to final, at 8
+threads) and the partition's stages, unchanged in content since commit 6731398,
+from run signoff-2 of the same build folder. The tile's clock tree now keeps to
+the channels, and its trunk guides are moved up to M6 and M7 after global
+routing (record closure-9). Release 1.0 (tag `release-1.0`) is the earlier
+signed-off state of run signoff-4; its hand-off manifests name commits 6731398
+(partition) and 98efd54 (tile). The figures below come from run signoff-6 unless
 another run is named.
 
-Open, listed in `signoff/pending` (our own scripts; `make signoff` ends in
+Open, listed in `signoff/pending` (our own DFM script; `make signoff` ends in
 MAKE SIGNOFF OPEN):
 
-- flat clock insertion and skew of `clk` at SS: 612.5 ps against 600 ps and
-  173.6 ps against 100 ps (`scripts/flat_timing.sh`). 64 tile registers of the
-  link stages in the channels arrive at 560 to 613 ps, while most tile
-  registers arrive at 460 to 520 ps and the partitions' flops at 442.5 to
-  596.3 ps. Flat setup (+9.0 ps at SS) and hold (+0.8 ps at FF) pass.
 - clock trunk wire off its layers beyond pin access: 31.171 um off M5-M6 on 41
-  of 252 partition trunk nets, and 2,459.612 um off M6-M7 on 46 of 1,068 tile
-  trunk nets (2,329 um of it on M5). The specification asks for 0.
+  of 252 partition trunk nets, and 54.731 um off M6-M7 on 27 of 995 tile trunk
+  nets, 40.9 um of it on M4 (2,459.612 um in run signoff-4). The specification
+  asks for 0. The tile's figure stands after three attempts.
 
-The scan shift script failed in run signoff-4 on the tile for want of models of
-the ICGx4 and ICGx5 clock gates of the tile's tree; with the models (commit
-9e27fe1) it passes on the same netlist, and the summary was written again with
-that result.
-
-The tile's survivors of run signoff-4 (mutants 21, 95 and 105) are caught by
-bench tests added since (run function-2: 30 of 30 and 20 of 20). Three partition
-mutants still survive, and no test written from the specification can catch
-them: 7 (a sub-bank's SRAM write enable stuck at 1) and 24 (a sub-bank's verdict
-valid stuck at 1) change nothing at the ports, and 21 (a bit of the victim
-table's pick index stuck at 1) changes only the order of waiting refresh
-requests, which the specification leaves free. Record function-2 gives the
-reasons.
+Mutants: the tile's bench now catches 30 of 30 and 20 of 20 (run function-2 and
+signoff-6). Three partition mutants survive, and no test written from the
+specification can catch them: 7 (a sub-bank's SRAM write enable stuck at 1) and
+24 (a sub-bank's verdict valid stuck at 1) change nothing at the ports, and 21
+(a bit of the victim table's pick index stuck at 1) changes only the order of
+waiting refresh requests, which the specification leaves free. Record function-2
+gives the reasons.
 
 The RTL is frozen at commit f09c715. One change followed, at commit 889977b: a
 registered copy of the core reset for each port group, because the core reset
@@ -68,26 +59,26 @@ estimates (e).
 |---|---|---|---|
 | sustained ACT rate, every sub-channel | 500 per 1000 cycles | 500 (bench) | 500 (bench, tile testbench) |
 | ACT to refresh request, uncontended | at most 10 cycles | 9 (bench) | 9 (bench) |
-| setup, func, SS / TT / FF | no violation | +8.9 / +156.1 / +189.9 ps (e) | +47.6 / +258.1 / +363.2 ps (e) |
-| hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | +11.0 / +15.6 / +5.9 ps (e) |
-| setup and hold, scan | no violation | +6.49 ns, +9.6 ps (e) | +594 ps, +5.9 ps (e) |
-| slew, capacitance | Liberty and SDC limits | pass, worst 309 ps | pass, worst 313 ps at SS |
-| clock insertion, SS | 600 ps (710 ps on AXI4-Lite) | 258.9 ps mean (e) | 612.5 ps flat (open); sign-off mean at the port registers 488.7 ps (e) |
-| clock skew, SS | 100 ps across the flat tile | 74.5 ps (e) | 173.6 ps flat (open) (e) |
-| clock port skew, SS | 55.5 ps on clk | 22.7 ps | 53.6 ps (mean arrival 488.7 ps) |
+| setup, func, SS / TT / FF | no violation | +8.9 / +156.1 / +189.9 ps (e) | +37.3 / +246.6 / +352.9 ps (e); flat +9.1 ps at SS (e) |
+| hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | +5.3 / +12.9 / +10.2 ps (e); flat +4.1 ps at FF (e) |
+| setup and hold, scan | no violation | +6.49 ns, +9.6 ps (e) | +592 ps, +5.3 ps (e) |
+| slew, capacitance | Liberty and SDC limits | pass, worst 309 ps | pass, worst 317.6 ps at SS |
+| clock insertion, SS | 600 ps (710 ps on AXI4-Lite) | 258.9 ps mean (e) | 572.8 ps flat, 530.1 ps on AXI4-Lite (e) |
+| clock skew, SS | 100 ps across the flat tile | 74.5 ps (e) | 90.8 ps flat (e) |
+| clock port skew, SS | 55.5 ps on clk | 22.7 ps | 28.2 ps (mean arrival 501.8 ps) |
 | static IR drop per rail | 3% summed (0.5% partition, 2.5% tile) | 0.328% (2.29 mV) (e) | 1.84% (VSS, 12.9 mV) (e); summed 2.17% (VSS, 15.19 mV) (e) |
 | DRC, LVS | clean | 0 markers in judged rules (48 of 238 windows), LVS clean | 0 markers in judged rules (548 of 2,738 windows), LVS clean |
 | SLVT share | at most 25% | 2.45% | 0.00% |
 | unpadded cells, reserved M7 wire | 0, 0 | 0, 0 | 0, 0 |
-| clock trunk wire off its layers | 0 | 31.171 um off M5-M6 (open) | 2,459.612 um off M6-M7 (open) |
+| clock trunk wire off its layers | 0 | 31.171 um off M5-M6 (open) | 54.731 um off M6-M7 (open) |
 | scan shift, 100 MHz | every chain | 4 chains of 1545/1546/1546/1546 pass | 36 chains pass; tile chains 1342/1343/1343/181 |
 | coverage, lines and branches | 90% | 99.6%, 98.4% | 99.8%, 99.0% |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | 100%, 100% (function-2) |
-| power on the bench workload, TT | | 58.72 mW (e) | 479.7 mW (e) |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | 100%, 100% |
+| power on the bench workload, TT | | 58.72 mW (e) | 479.8 mW (e) |
 
 The partition is 133.440 x 166.848 um (22,264 um2) with 47,495 placed cells. The
 tile is 737.280 x 368.640 um (271,790.9 um2). Run records are in `runs/`; the
-closing runs are described in record closure-8.
+closing runs are described in records closure-8 and closure-9.
 
 ## Documents
 
@@ -118,7 +109,7 @@ Other targets:
 | `make subch-abstract` | partition LEF and Liberty, one corner a session |
 | `make signoff-subch` | the partition rebuilt to its views, then the full `signoff run` (about 25 minutes) |
 | `make own-checks-subch` | DFM compliance, SLVT share and scan shift on the final partition |
-| `make tile-final`, `tile-eco`, `tile-abstract` | the tile's flow (about 70 minutes at 6 threads), its scripted ECO and its views; they build the partition's hand-off first |
+| `make tile-final`, `tile-eco`, `tile-abstract` | the tile's flow (about 45 minutes at 8 threads from the tree stage), its scripted ECO and its views; they build the partition's hand-off first |
 | `make signoff-tile` | the full `signoff run` of the tile, which needs the partition's own run |
 | `make own-checks-tile` | tile floorplan, DFM compliance, SLVT share, scan shift of all 36 chains, summed IR drop and flat timing |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and DFM compliance report of both levels in `build/handoff` |
