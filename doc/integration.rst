@@ -268,8 +268,8 @@ Hand-off views
 ``make handoff`` writes one folder for each level, ``build/handoff/rht_subch``
 and ``build/handoff/rht_tile``, from the final database of the level, the ECO's
 where one was taken. This set comes from runs signoff-2 (partition, ECO variant;
-its manifest names commit 6731398) and signoff-4 (tile, ECO variant; its
-manifest names commit 98efd54). ``NAME`` below is the level.
+its manifest names commit 6731398) and signoff-6 (tile, ECO variant; its
+manifest names commit 14c50e1). ``NAME`` below is the level.
 
 .. csv-table::
    :header: "File", "Contents"
