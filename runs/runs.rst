@@ -254,7 +254,7 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
      - 271,791 die
    * - signoff-5
      - both
-     - 8a32126 (tile from the tree stage at 8 threads, 41f49ef), 6731398 (partition stages)
+     - 8a32126 (tile stages of 2d45648 and 41f49ef at 8 threads), 6731398 (partition stages)
      - ``make signoff SIGNOFF_RECORD=--record``: SIGNOFF PASS at both levels (28 and 29 checks); flat clk insertion 572.8 ps and skew 90.8 ps pass; flat hold -2.1 ps at FF on 5 event-stage registers fed from partition outputs (not in pending); trunk wire off M6-M7 54.731 um
      - +8.9 / +37.3
      - 0

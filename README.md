@@ -23,8 +23,8 @@ insertion and skew included. Two targets of our own DFM script are still missed
 and listed below, so the whole of `make signoff` ends in MAKE SIGNOFF OPEN.
 
 Run signoff-6 rebuilt the tile from its ECO stage, and took the tile's earlier
-stages from the closing build of commit 41f49ef (tree stage to final, at 8
-threads) and the partition's stages, unchanged in content since commit 6731398,
+stages from the builds of commits 2d45648 (tree stage) and 41f49ef (global route
+to final), both at 8 threads in the same build folder, and the partition's stages, unchanged in content since commit 6731398,
 from run signoff-2 of the same build folder. The tile's clock tree now keeps to
 the channels, and its trunk guides are moved up to M6 and M7 after global
 routing (record closure-9). Release 1.0 (tag `release-1.0`) is the earlier
