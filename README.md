@@ -24,14 +24,15 @@ and listed below, so the whole of `make signoff` ends in MAKE SIGNOFF OPEN.
 
 Run signoff-6 rebuilt the tile from its ECO stage, and took the tile's earlier
 stages from the builds of commits 2d45648 (tree stage) and 41f49ef (global route
-to final), both at 8 threads in the same build folder, and the partition's stages, unchanged in content since commit 6731398,
-from run signoff-2 of the same build folder. The tile's clock tree now keeps to
-the channels, and its trunk guides are moved up to M6 and M7 after global
-routing (record closure-9). Release 1.0 (tag `release-1.0`) is the earlier
-signed-off state of run signoff-4. The hand-off set in `build/handoff` now
-comes from run signoff-6: the partition's manifest names commit 6731398 and the
-tile's names 14c50e1, both with clean checkouts. The figures below come from run signoff-6 unless
-another run is named.
+to final), both at 8 threads in the same build folder, and the partition's
+stages, unchanged in content since commit 6731398, from run signoff-2 of the
+same build folder. The tile's clock tree now keeps to the channels, and its
+trunk guides are moved up to M6 and M7 after global routing (record closure-9).
+Release 1.0 (tag `release-1.0`) is the earlier signed-off state of run
+signoff-4. The hand-off set in `build/handoff` now comes from run signoff-6: the
+partition's manifest names commit 6731398 and the tile's names 14c50e1, both
+with clean checkouts. The figures below come from run signoff-6 unless another
+run is named.
 
 Open, listed in `signoff/pending` (our own DFM script; `make signoff` ends in
 MAKE SIGNOFF OPEN):
