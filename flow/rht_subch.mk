@@ -34,8 +34,8 @@ SUBCH_SYNTH_INPUTS = $(sort $(SUBCH_RTL)) $(SUBCH_ROOT)/constraints/rht_subch_fu
 SUBCH_FLOORPLAN_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_size.tcl subch_floorplan.tcl scan_swap.tcl subch_pdn.tcl)
 SUBCH_PLACE_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, dfm_padding.tcl subch_global_place.tcl sram_pin_clearance.tcl scan_stitch.tcl check_setup.tcl)
 SUBCH_CTS_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_clock.tcl subch_cts_repair.tcl port_buffers.tcl) $(SUBCH_ROOT)/constraints/rht_subch_func.sdc
-SUBCH_ROUTE_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_route_layers.tcl subch_trunk_rule.tcl)
-SUBCH_ECO_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_eco.tcl dfm_padding.tcl subch_route_layers.tcl subch_trunk_rule.tcl port_buffers.tcl eco_route.tcl) $(SUBCH_ROOT)/constraints/rht_subch_func.sdc
+SUBCH_ROUTE_INPUTS = $(SUBCH_SCRIPTS)/subch_route_layers.tcl
+SUBCH_ECO_INPUTS = $(addprefix $(SUBCH_SCRIPTS)/, subch_eco.tcl dfm_padding.tcl subch_route_layers.tcl port_buffers.tcl eco_route.tcl) $(SUBCH_ROOT)/constraints/rht_subch_func.sdc
 SUBCH_ABSTRACT_INPUTS = $(SUBCH_SCRIPTS)/write_abstract.tcl
 
 # STAGE STAMPS

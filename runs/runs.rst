@@ -272,6 +272,46 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
      - 0
      - 0 (48 of 238 / 548 of 2,738 windows)
      - 22,264 / 271,791 die
+   * - subch-trunk-2
+     - rht_subch
+     - 35b39c0 and triple spacing on M3-M4 in rule trunk_spacing
+     - global and detailed route of signoff-6's partition tree database at 7 threads (record closure-10); trunk wire off M5-M6 15.087 um on 31 nets (31.171 um before)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router markers
+     - 22,264 die
+   * - subch-trunk-3
+     - rht_subch
+     - f669304 (flow of the partition)
+     - as subch-trunk-2, with rule trunk_detail (triple spacing on M3-M4 only) in detailed routing; trunk wire off M5-M6 6.024 um on 13 nets
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router markers
+     - 22,264 die
+   * - signoff-7
+     - both
+     - f669304 (partition routes of subch-trunk-3)
+     - ``make signoff SIGNOFF_RECORD=--record``, partition from fill, tile from floorplan: SIGNOFF PASS at rht_subch (28 checks; trunk wire off M5-M6 7.400 um), rht_tile's slack check failed on one scan hold path (-16.5 ps at FF) after the ECO round (record closure-10), and the run was stopped before its DRC check and flat timing ended, with no verdict
+     - +7.4 / +37.8
+     - 0
+     - +10.0 / -16.5
+     - 0
+     - 0 (48 of 238 / not reached)
+     - 22,264 / 271,791 die
+   * - signoff-8
+     - both
+     - 202a337 (tile ECO variant eco2)
+     - ``make signoff SIGNOFF_RECORD=--record``: SIGNOFF PASS at both levels (28 and 29 checks); flat setup +7.5 ps, hold +4.2 ps, clk insertion 594.1 ps; flat clk skew 120.1 ps at SS against 100 ps (MAKE SIGNOFF FAIL); trunk wire off its layers 7.400 um and 46.953 um; not adopted (record closure-10)
+     - +7.4 / +37.8
+     - 0
+     - +10.0 / +10.1 (+12.2 at SS)
+     - 0
+     - 0 (48 of 238 / 548 of 2,738 windows)
+     - 22,264 / 271,791 die
    * - function-2
      - both
      - 1fc57b9

@@ -77,13 +77,6 @@ export SETUP_SLACK_MARGIN = 25
 
 # ROUTING
 # The clock trunks, from the clock pin to the clock gates, stay on M5 and M6.
-# Global routing gives them rule trunk_spacing (double spacing on M5-M6, triple
-# on M3-M4), which keeps their guides off M4. Detailed routing gives them rule
-# trunk_detail (triple spacing on M3-M4 only), so that M5 and M6 are their
-# cheapest layers: 6.0 um of trunk wire off M5-M6 in trial subch-trunk-3,
-# against 31.2 um with trunk_spacing kept and 15.1 um with trunk_spacing and
-# its M3-M4 spacing kept (trial subch-trunk-2).
 export PRE_GLOBAL_ROUTE_TCL = $(SUBCH_SCRIPTS)/subch_route_layers.tcl
-export PRE_DETAIL_ROUTE_TCL = $(SUBCH_SCRIPTS)/subch_trunk_rule.tcl
 
 # FINAL

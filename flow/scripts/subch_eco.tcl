@@ -155,12 +155,6 @@ eco_unroute [dict values $touched]
 puts "subch_eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# Trunk nets that lost their wires took the global-route rule again from the
-# route-layer hook. They are routed with the detailed rule, as in the flow.
-set global_rule [$block findNonDefaultRule trunk_spacing]
-if {$global_rule ne "NULL" && $global_rule in [lmap net [$block getNets] {$net getNonDefaultRule}]} {
-    source $::env(SUBCH_SCRIPTS)/subch_trunk_rule.tcl
-}
 eco_detailed_route subch_eco
 
 filler_placement $::env(FILL_CELLS)

@@ -60,7 +60,7 @@ if {![llength $trunk_nets]} {
 # Nets that already have wires, as in an ECO, keep the rule they were routed with.
 set trunk_rule [$block findNonDefaultRule trunk_spacing]
 if {$trunk_rule eq "NULL"} {
-    create_ndr -name trunk_spacing -width *1 -spacing {M3:M4 *3 M5:M6 *2}
+    create_ndr -name trunk_spacing -width *1 -spacing {M5:M6 *2}
     set trunk_rule [$block findNonDefaultRule trunk_spacing]
 }
 set ruled 0

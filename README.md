@@ -34,13 +34,25 @@ partition's manifest names commit 6731398 and the tile's names 14c50e1, both
 with clean checkouts. The figures below come from run signoff-6 unless another
 run is named.
 
+Runs signoff-7 and signoff-8 (commits f669304 and 202a337) tried a
+detailed-routing rule of its own for the partition's clock trunk, which took
+the partition's off-layer trunk wire to 7.400 um, and a second tile ECO round.
+Both levels passed sign-off in signoff-8, but the tile, rebuilt on the new
+partition views, missed flat clk skew (120.1 ps against 100 ps). The flow and
+the databases were therefore set back to those of run signoff-6 (record
+closure-10). A weakness that signoff-7 showed stands in that flow: the tile's
+one-round ECO keeps reading the routed parasitics of nets that it changes, so its
+hold repair can pass a path that then misses once routed again (-16.5 ps at FF
+in signoff-7).
+
 Open, listed in `signoff/pending` (our own DFM script; `make signoff` ends in
 MAKE SIGNOFF OPEN):
 
 - clock trunk wire off its layers beyond pin access: 31.171 um off M5-M6 on 41
   of 252 partition trunk nets, and 54.731 um off M6-M7 on 27 of 995 tile trunk
   nets, 40.9 um of it on M4 (2,459.612 um in run signoff-4). The specification
-  asks for 0. The tile's figure stands after three attempts.
+  asks for 0. Both figures stand after three attempts each (records closure-9
+  and closure-10), so the design is not signed off against this rule.
 
 Mutants: the tile's bench now catches 30 of 30 and 20 of 20 (run function-2 and
 signoff-6). Three partition mutants survive, and no test written from the
