@@ -164,18 +164,50 @@ Decision
 The tile, rebuilt from its floorplan on the new partition views, came out with
 its latest flop, in partition 3, at 594.1 ps against 572.8 ps in signoff-6, and
 flat clk skew missed its limit, which run signoff-6 met with 90.8 ps. The new
-tree was not traced further. A design that meets the clock limits and
-misses the DFM rule by 31.171 um is the better hand-off than one that misses
-both, so the flow was set back to the state of run signoff-6 (commit 35b39c0's
-flow, with its databases), and the partition's rule and the tile's second ECO
-round stay in commits f669304 and 202a337 for the next build. The partition's
-row stays in ``signoff/pending`` with its figure of signoff-6 and the three
-attempts.
+tree was not traced further at the time (see below). A design that meets the
+clock limits and misses the DFM rule by 31.171 um is the better hand-off than
+one that misses both, so the flow was set back to the state of run signoff-6
+(commit 35b39c0's flow, with its databases), and the partition's rule and the
+tile's second ECO round stay in commits f669304 and 202a337 for the next build.
+The partition's row stays in ``signoff/pending`` with its figure of signoff-6
+and the three attempts.
 
 The tile's second ECO round is kept out with them, although it fixed a real
 hold miss: that miss arose on signoff-7's tile, and signoff-6's tile, judged on
 its one-round variant, passes hold (+5.3 ps at SS). The same stale-parasitics
 risk stands in the one-round ECO and is listed as a weakness.
+
+Flat skew of signoff-8, read afterwards
+---------------------------------------
+
+Read after run signoff-8 from its databases (build of commit 202a337): the
+flat latency table of ``flat-timing`` at SS, and OpenSTA path reports at SS into
+a data pin of partitions 2, 3, 6 and 7, once on the tile's tree database with
+placement parasitics and once on the routed ECO variant with its extracted
+parasitics. The same reports were run on signoff-6's routed tile.
+
+================================  ==============  ==============
+figure (SS)                       signoff-6       signoff-8
+================================  ==============  ==============
+partition flops, each copy        74.5 ps spread  79.8 ps spread
+partition clock pins, 8 copies    16.3 ps spread  40.5 ps spread
+flat clk skew                     90.8 ps         120.1 ps
+================================  ==============  ==============
+
+The flat skew is about the sum of the two rows: the partition's own spread, 5.3 ps
+wider under the new trunk rule, and the spread of the tile's tree across the
+eight partition clock pins, 24.2 ps wider. The tree stage balanced those pins
+to 11.7 ps in signoff-8 (11.1 ps in signoff-6) on placement parasitics. Routed,
+the long M6 and M7 trunk stages take 20 to 70 ps more than their estimate, by
+branch: partition 3's pin went from 1,261.0 ps (estimate, with the clock edge at
+1,111 ps) to 1,385.3 ps, and partition 7's from 1,290.0 ps to 1,348.2 ps. The
+trunk nets have the same length and layers in both builds (for example 145.4 um
+of M6 between ``clktree_clk_part_lower_11`` and ``clktree_clk_part_lower_12``),
+yet that stage reads 51.8 ps in signoff-6 and 39.1 ps in signoff-8. The tile's
+tree is balanced only on placement parasitics, and signoff-6 met the skew limit
+because the routed errors of its branches happened to cancel. What would be
+tried next: balance the partition-pin branch again after global routing, on
+global-route parasitics, before detailed routing.
 
 What is left
 ------------
@@ -198,8 +230,9 @@ Not run or not checked
 
 - The trials were judged on their routed databases only; runs signoff-7 and
   signoff-8 give the timing and sign-off of subch-trunk-3's rule.
-- The tile's tree of signoff-8 was not compared with that of signoff-6 pin by
-  pin, so the cause of its 120.1 ps flat skew is not known.
+- The tile's trees of signoff-8 and signoff-6 were compared on four of the
+  eight partition pins only (2, 3, 6 and 7); why the same trunk stage reads
+  12.7 ps apart in the two builds was not traced.
 - The stale parasitics that the tile's one-round ECO reads for nets it changes
   can hide a hold miss in any rebuild (signoff-7); the flow in force has no
   second round to catch it.
