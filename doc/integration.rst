@@ -27,7 +27,7 @@ synchronizer, and sign-off covers an offset of 20 ps and no more.
 
 The arrivals below are at SS, with no source latency at the pins. Sign-off
 gives the first two rows, and our flat timing of both levels' netlists and
-parasitics the last two (run signoff-6, estimates).
+parasitics the last two (runs signoff-6 and signoff-9, estimates).
 
 .. csv-table::
    :header: "Figure", "``clk``", "``axi_clk``"
@@ -267,9 +267,9 @@ Hand-off views
 
 ``make handoff`` writes one folder for each level, ``build/handoff/rht_subch``
 and ``build/handoff/rht_tile``, from the final database of the level, the ECO's
-where one was taken. This set comes from runs signoff-2 (partition, ECO variant;
-its manifest names commit 6731398) and signoff-6 (tile, ECO variant; its
-manifest names commit 14c50e1). ``NAME`` below is the level.
+where one was taken. This set comes from run signoff-9 (both levels, ECO
+variants), built from a clean checkout; both manifests name commit 1b362cf.
+``NAME`` below is the level.
 
 .. csv-table::
    :header: "File", "Contents"

@@ -4,7 +4,11 @@ Runs
 Each run that decided something has a record in ``records/``. Timing is at SS with
 5% OCV, 10% on the SRAM and 33 ps setup uncertainty; hold at FF. Every timing
 figure rests on the SRAM's typical-only view and is an estimate. Pictures in
-``pictures/`` are the flow's own reports, halved by ``scripts/shrink_png.py``.
+``pictures/`` are the flow's own reports, halved by ``scripts/shrink_png.py``:
+``rht_subch_route.png`` and ``rht_tile_route.png`` are the ``final_all`` report
+of each level's ECO variant in runs signoff-6 and signoff-9 (the same bytes),
+``rht_tile_clock.png`` the tile's ``final_clocks`` report of the same runs, and
+the two placement pictures come from runs subch-place-r4 and tile-place-1.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +313,16 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
      - +7.4 / +37.8
      - 0
      - +10.0 / +10.1 (+12.2 at SS)
+     - 0
+     - 0 (48 of 238 / 548 of 2,738 windows)
+     - 22,264 / 271,791 die
+   * - signoff-9
+     - both
+     - 1b362cf (flow of 35b39c0), clean checkout, empty build folder
+     - ``make signoff SIGNOFF_RECORD=--record`` at 8 threads, every stage built (3 h 11 min; record closure-11): SIGNOFF PASS at both levels (28 and 29 checks); every own script passes but for off-layer trunk wire (pending); the same figures as signoff-6 to the last digit; flat setup +9.1 ps, hold +4.1 ps, clk insertion 572.8 ps, skew 90.8 ps; hand-off of both levels from this run
+     - +8.9 / +37.3
+     - 0
+     - +9.6 / +10.2 (+5.3 at SS)
      - 0
      - 0 (48 of 238 / 548 of 2,738 windows)
      - 22,264 / 271,791 die

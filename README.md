@@ -14,32 +14,34 @@ hooks.
 
 ## Status
 
-Both levels pass sign-off: `make signoff SIGNOFF_RECORD=--record` (run
-signoff-6, on commit 3cb75ca) ends in SIGNOFF PASS at `rht_subch` (28 checks
+Both levels pass sign-off: one `make signoff SIGNOFF_RECORD=--record` from a
+clean checkout of commit 1b362cf, built in an empty build folder at 8 threads
+(run signoff-9, 3 h 11 min), ends in SIGNOFF PASS at `rht_subch` (28 checks
 passed, 6 not applicable) and at `rht_tile` (29 passed, 5 not applicable). Each
 level is judged as its ECO variant: the routed block after one scripted ECO round
-(`make subch-eco`, `make tile-eco`). Flat timing of both levels now passes, clock
+(`make subch-eco`, `make tile-eco`). Flat timing of both levels passes, clock
 insertion and skew included. Two targets of our own DFM script are still missed
-and listed below, so the whole of `make signoff` ends in MAKE SIGNOFF OPEN.
+and listed below, so the whole of `make signoff` ends in MAKE SIGNOFF OPEN
+(record closure-11).
 
-Run signoff-6 rebuilt the tile from its ECO stage, and took the tile's earlier
-stages from the builds of commits 2d45648 (tree stage) and 41f49ef (global route
-to final), both at 8 threads in the same build folder, and the partition's
-stages, unchanged in content since commit 6731398, from run signoff-2 of the
-same build folder. The tile's clock tree now keeps to the channels, and its
-trunk guides are moved up to M6 and M7 after global routing (record closure-9).
-Release 1.0 (tag `release-1.0`) is the earlier signed-off state of run
-signoff-4. The hand-off set in `build/handoff` now comes from run signoff-6: the
-partition's manifest names commit 6731398 and the tile's names 14c50e1, both
-with clean checkouts. The figures below come from run signoff-6 unless another
-run is named.
+Run signoff-9 gives the same figures, to the last digit, as run signoff-6
+(commit 3cb75ca), whose stages came from builds of three commits with the same
+content. The tile's clock tree keeps to the channels, and its trunk guides are
+moved up to M6 and M7 after global routing (record closure-9). Release 1.0 (tag
+`release-1.0`) is the earlier signed-off state of run signoff-4. The hand-off
+set in `build/handoff` comes from run signoff-9, and both manifests name commit
+1b362cf with a clean checkout. The figures below come from run signoff-9 on
+commit 1b362cf unless another run is named; the commits after it change
+documents, run records and the reasons in `signoff/pending` only.
 
 Runs signoff-7 and signoff-8 (commits f669304 and 202a337) tried a
 detailed-routing rule of its own for the partition's clock trunk, which took
 the partition's off-layer trunk wire to 7.400 um, and a second tile ECO round.
 Both levels passed sign-off in signoff-8, but the tile, rebuilt on the new
-partition views, missed flat clk skew (120.1 ps against 100 ps). The flow and
-the databases were therefore set back to those of run signoff-6 (record
+partition views, missed flat clk skew (120.1 ps against 100 ps): the tile's
+tree is balanced on placement parasitics, and once routed its eight partition
+clock pins spread 40.5 ps (11.7 ps at the tree stage; 16.3 ps in signoff-6). The
+flow and the databases were therefore set back to those of run signoff-6 (record
 closure-10). A weakness that signoff-7 showed stands in that flow: the tile's
 one-round ECO keeps reading the routed parasitics of nets that it changes, so its
 hold repair can pass a path that then misses once routed again (-16.5 ps at FF
@@ -54,13 +56,13 @@ MAKE SIGNOFF OPEN):
   asks for 0. Both figures stand after three attempts each (records closure-9
   and closure-10), so the design is not signed off against this rule.
 
-Mutants: the tile's bench now catches 30 of 30 and 20 of 20 (run function-2 and
-signoff-6). Three partition mutants survive, and no test written from the
-specification can catch them: 7 (a sub-bank's SRAM write enable stuck at 1) and
-24 (a sub-bank's verdict valid stuck at 1) change nothing at the ports, and 21
-(a bit of the victim table's pick index stuck at 1) changes only the order of
-waiting refresh requests, which the specification leaves free. Record function-2
-gives the reasons.
+Mutants: the tile's bench catches 30 of 30 and 20 of 20 (runs function-2,
+signoff-6 and signoff-9). Three partition mutants survive, and no test written
+from the specification can catch them: 7 (a sub-bank's SRAM write enable stuck
+at 1) and 24 (a sub-bank's verdict valid stuck at 1) change nothing at the
+ports, and 21 (a bit of the victim table's pick index stuck at 1) changes only
+the order of waiting refresh requests, which the specification leaves free.
+Record function-2 gives the reasons.
 
 The RTL is frozen at commit f09c715. One change followed, at commit 889977b: a
 registered copy of the core reset for each port group, because the core reset
@@ -92,7 +94,7 @@ estimates (e).
 
 The partition is 133.440 x 166.848 um (22,264 um2) with 47,495 placed cells. The
 tile is 737.280 x 368.640 um (271,790.9 um2). Run records are in `runs/`; the
-closing runs are described in records closure-8 and closure-9.
+closing runs are described in records closure-8 to closure-11.
 
 ## Documents
 
