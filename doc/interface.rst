@@ -166,7 +166,8 @@ and single-bit or 5- and 17-bit fields, plus:
    * - ``clk``, ``rst_n``
      - 1
      - in
-     - core clock; reset, active low and synchronous to ``clk``
+     - core clock; reset, active low, synchronous to ``clk`` and held low for at
+       least 2 cycles
    * - ``cfg_enable``
      - 1
      - in
@@ -213,8 +214,10 @@ and single-bit or 5- and 17-bit fields, plus:
      - scan
 
 Every partition input is captured by a register before any logic, and every
-partition output comes straight from a register. The ``cfg_`` inputs other than
-the two pulses are static for many cycles. The tile's stall event is formed at
+partition output comes straight from a register. ``evt_act`` and
+``evt_flagged`` are high two cycles after the ACT's handshake, and
+``evt_request`` with ``vrr_valid``. The delay of the other ``evt_`` outputs is
+free. The ``cfg_`` inputs other than the two pulses are static for many cycles. The tile's stall event is formed at
 the tile port, so the partition has no stall output.
 
 ACT link
@@ -225,8 +228,9 @@ An ACT is transferred at a rising edge of ``clk`` where ``act_valid`` and
 low, the scheduler holds ``act_valid`` and the ACT fields stable. ``act_ready``
 does not depend combinationally on ``act_valid``. The scheduler sends at most one
 ACT every two cycles on each sub-channel, and the tile accepts that rate on all
-eight sub-channels at once, whatever the rows. It also accepts faster offers,
-with ``act_ready`` low as needed.
+eight sub-channels at once, whatever the rows. A sub-channel whose ACTs all keep
+to that rate sees ``act_ready`` high in every cycle out of reset. It also
+accepts faster offers, with ``act_ready`` low as needed.
 
 Updates
 -------
@@ -318,8 +322,9 @@ therefore raises a detection at its next add.
 Error injection: a write of ``ERRINJ`` with ``GO`` set arms sub-bank ``SUBBANK``
 of sub-channel ``SUBCH``. The next update written to that sub-bank (any update,
 of any set in it) stores the chosen field with its parity bit inverted, and the
-arming ends. A second write before that replaces the first. Sub-bank ``b`` holds
-the rows with ``r[2:0] = b``.
+arming ends. Each sub-channel keeps its own arming, and a second write for the
+same sub-channel before that replaces the first. A core reset drops an arming
+that has not been used. Sub-bank ``b`` holds the rows with ``r[2:0] = b``.
 
 Victim table and refresh link
 -----------------------------
@@ -332,7 +337,8 @@ entries in any order.
 
 An entry waits until a credit is available, and is then sent once as a one-cycle
 pulse of ``vrr_valid`` with its rank, bank and row. At most one request is sent
-per cycle. The order among waiting entries is free.
+per cycle. The order among waiting entries is free, but no waiting entry is
+passed over by more than seven other requests.
 
 The credit counter is loaded from ``CREDITS`` at the end of the core reset, drops
 by one for each request sent, and rises by one for each cycle with ``vrr_credit``
@@ -369,8 +375,8 @@ Registers
 The AXI4-Lite slave has one write and one read in progress at a time. AW and W
 may arrive in either order or together. The write is made when both have
 arrived, and ``BRESP`` follows. ``WSTRB`` selects the bytes written. Every
-response is OKAY. A read of an unmapped address returns 0, and a write to an
-unmapped or read-only address is ignored.
+response is OKAY. The low two address bits are ignored. A read of an unmapped
+address returns 0, and a write to an unmapped or read-only address is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +430,9 @@ unmapped or read-only address is ignored.
      - [0] ``CORE_RESET``
      - W1C
      - 0
-     - set in every cycle in which the core reset acts, also during an AXI
-       reset; otherwise cleared by writing 1
+     - set in every cycle from 2 to 3 cycles after ``rst_n`` falls until the
+       partitions leave reset, 10 to 11 cycles after it rises, also during an
+       AXI reset; otherwise cleared by writing 1
    * - 0x100 + 0x20*s + 4*e
      - ``EVENT[s][e]``
      - [31:0]
@@ -434,10 +441,13 @@ unmapped or read-only address is ignored.
      - event counter ``e`` of sub-channel ``s``
 
 Unused bits read 0. After power-up with both resets, ``STATUS.CORE_RESET`` reads 1.
-A register write reaches the partitions within 8 cycles of ``clk`` after the
-write response. Updates in flight at that time may use the old or the new value.
-A write of ``WINDOW`` takes effect at the timer's next comparison, so a new
-value below the current count ends the window at once.
+A register write reaches the partitions within 8 cycles of ``clk`` after BVALID
+rises. ACTs accepted from 16 cycles before the write's AW and W handshakes until
+8 cycles after BVALID rises may use the old or the new value. A write of
+``WINDOW`` takes effect at the timer's next comparison, so a new value below the
+current count ends the window at once. A write of ``WINDOW`` made within 16
+cycles before the end due under the old value may or may not end the window
+there.
 
 Event counters wrap at 2^32, are cleared by the core reset, and count:
 
@@ -463,7 +473,8 @@ Event counters wrap at 2^32, are cleared by the core reset, and count:
    * - 7
      - flagged ACTs whose row had no table entry
 
-A counter read returns a value at most 8 cycles of ``clk`` old. After a core
+A counter read returns a value that includes every event up to 8 cycles of
+``clk`` before its AR handshake. After a core
 reset the counters count from the first clock edge at which the core logic is
 out of reset, except event 6, which counts from the edge one later, at which the
 port registers leave reset.
@@ -486,7 +497,8 @@ Requests that meet
    * - Detections in one cycle, fewer free entries than detections
      - which of them are lost is free; the count of lost ones is exact
    * - Register write during traffic
-     - updates in flight may use the old or new value
+     - ACTs accepted from 16 cycles before the write's AW and W handshakes until
+       8 cycles after BVALID rises may use the old or the new value
    * - Window end during traffic
      - an ACT within 16 cycles of the window end may count in either window, and
        its sets may keep their counts for one more window

@@ -74,7 +74,7 @@ estimates (e).
 | target | limit | rht_subch | rht_tile |
 |---|---|---|---|
 | sustained ACT rate, every sub-channel | 500 per 1000 cycles | 500 (bench) | 500 (bench, tile testbench) |
-| ACT to refresh request, uncontended | at most 10 cycles | 9 (bench) | 9 (bench) |
+| ACT to refresh request, uncontended | at most 10 cycles | 7 at its own ports (the bench's 9 at the tile ports, less the two port registers) | 9 (bench) |
 | setup, func, SS / TT / FF | no violation | +8.9 / +156.1 / +189.9 ps (e) | +37.3 / +246.6 / +352.9 ps (e); flat +9.1 ps at SS (e) |
 | hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | +5.3 / +12.9 / +10.2 ps (e); flat +4.1 ps at FF (e) |
 | setup and hold, scan | no violation | +6.49 ns, +9.6 ps (e) | +592 ps, +5.3 ps (e) |
