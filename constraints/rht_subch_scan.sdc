@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # SCAN ENABLE
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left switching, so that its own paths to every SE pin and clock gate
+# test enable are timed with the port budget below, as well as the shift and
+# capture paths.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -18,9 +18,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# CASE ANALYSIS
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# SCAN ENABLE
+# scan_en is left switching, so that its own paths to every SE pin, clock gate
+# test enable and partition pin are timed with the 3 ns budget below, as well as
+# the shift and capture paths.
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

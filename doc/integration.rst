@@ -245,7 +245,8 @@ partition ``s``, and chains 32 to 35 through the logic of the tile. Shift runs a
 10 ns on both clocks with ``scan_en`` high. All gated clocks run while ``scan_en``
 is high. The scan flops have only an inverted output, so data inverts at each
 stage. ``scan_en`` must be held low in functional mode, where the SDC fixes it
-at 0, and in shift it has 7 ns inside the tile.
+at 0. In scan mode it is timed from the port to every SE pin and clock gate test
+enable, at both levels, with 7 ns inside the tile.
 
 .. csv-table::
    :header: "Chains", "Flops of", "Clock", "Length (flops)"

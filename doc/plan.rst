@@ -751,8 +751,9 @@ The design is full scan.
 - No chain ends on the first stage of a synchronizer.
 - Clock gates are ``rht_icg`` instances on the ICG cell of the kit, with
   ``scan_en`` as the test enable, so that all gated clocks run in shift.
-- The scan mode holds ``scan_en`` at 1 and runs both clocks at 10 ns. The
-  functional mode holds it at 0.
+- The scan mode runs both clocks at 10 ns and leaves ``scan_en`` switching, so
+  that shift, capture and the ``scan_en`` paths to every SE pin and test enable
+  are timed there with the 3 ns port budget. The functional mode holds it at 0.
 
 Vt
 --

@@ -8,6 +8,16 @@ port_buffers tile_cts_repair
 set ::clock_tree_built 1
 source $::env(TILE_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# SCAN ENABLE HOLD
+# The functional SDC holds scan_en low, so its paths to the scan flops, clock
+# gates and partition pins would get no hold repair. Sign-off times them in scan
+# mode with the same 0 ps minimum input delay, so the hold is lifted here, and in
+# every later stage through the SDC that this step writes. Their setup is judged
+# at the 10 ns scan clock and is cut in the flow.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
