@@ -61,7 +61,7 @@
    "+test=table",
    "+test=window",
    "+test=core_reset",
-   "+test=axi_reset",
+   "+test=axi_reset +gap=20",
    "+test=axi",
    "+test=random +seed=1"
   ]

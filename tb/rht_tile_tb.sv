@@ -1067,6 +1067,28 @@ module rht_tile_tb;
     check_register(ADDR_STATUS);
   endtask
 
+  // STATUS.CORE_RESET read 40 cycles after the later of the two reset releases
+  task automatic status_after_resets(string what);
+    longint    last_release;
+    bit [31:0] seen;
+    last_release = (axi_rise > core_rise) ? axi_rise : core_rise;
+    while (cycle < last_release + 40) tick();
+    if (model.read(ADDR_STATUS) !== 32'd1) fail($sformatf("bench: model STATUS %08h after %s", model.read(ADDR_STATUS), what));
+    axi_read(ADDR_STATUS, seen);
+    $display("note: STATUS reads %08h after %s", seen, what);
+    if (seen !== 32'd1) fail($sformatf("STATUS reads %08h after %s, expected 00000001", seen, what));
+  endtask
+
+  function automatic string release_text(int gap);
+    if (gap < 0) return $sformatf("axi_rst_n released %0d cycles before rst_n", -gap);
+    return $sformatf("rst_n released %0d cycles before axi_rst_n", gap);
+  endfunction
+
+  task automatic clear_status();
+    axi_write(ADDR_STATUS, 1);
+    check_register(ADDR_STATUS);
+  endtask
+
   // Scheduler return delay: prompt, late or never
   task automatic set_returns(int s, int low, int high, bit never = 0, bit drop = 0);
     sched_min[s]   = low;
@@ -1176,10 +1198,7 @@ module rht_tile_tb;
     end
   endtask
 
-  task automatic power_up();
-    tick(8);
-    axi_rst_n = 1;
-    axi_rise  = cycle;
+  task automatic power_up_core();
     rst_n     = 1;
     core_rise = cycle;
     model.core_reset_end();
@@ -1189,8 +1208,38 @@ module rht_tile_tb;
       last_accept[s]  = cycle - FLIGHT - 1;
     end
     window_restart(core_rise + 1, core_rise + 6);
+  endtask
+
+  // With +gap=N both resets are held 10 cycles, and rst_n rises N cycles before axi_rst_n
+  // (after it for a negative N)
+  task automatic power_up();
+    int gap;
+    bit staggered;
+    staggered = $value$plusargs("gap=%d", gap);
+    if (!staggered) begin
+      tick(8);
+      axi_rst_n = 1;
+      axi_rise  = cycle;
+      power_up_core();
+    end else if (gap >= 0) begin
+      tick(10);
+      power_up_core();
+      tick(gap);
+      axi_rst_n = 1;
+      axi_rise  = cycle;
+    end else begin
+      tick(10);
+      axi_rst_n = 1;
+      axi_rise  = cycle;
+      tick(-gap);
+      power_up_core();
+    end
     while (core_resetting) tick();
     tick(4);
+    if (staggered) begin
+      status_after_resets({"power-up, ", release_text(gap)});
+      clear_status();
+    end
   endtask
 
   task automatic finish_run();
@@ -2234,6 +2283,7 @@ module rht_tile_tb;
   task automatic run_axi_reset();
     longint old_first;
     longint old_last;
+    int     release_gaps [7] = '{0, 2, 8, 10, 20, 40, -8};
     watchdog_limit = 16000;
     write_register(ADDR_THRESHOLD, 40);
     write_window(3000);
@@ -2282,6 +2332,39 @@ module rht_tile_tb;
     probe_groups(3, 14000, 1, 7, old_first - 60, old_first, old_last + 1, old_last + 60);
     settle();
     check_counters();
+
+    // A CORE RESET INSIDE AN AXI RESET
+    quiet_core();
+    clear_status();
+    while (axi_clk) tick();          // axi_rst_n falls ahead of an axi_clk rising edge
+    fork
+      axi_reset(10);
+      begin
+        tick(4);
+        core_reset(6);
+      end
+    join
+    status_after_resets("rst_n low for 6 cycles inside a 20-cycle AXI reset");
+    release_core();
+
+    // RELEASE ORDER
+    foreach (release_gaps[i]) release_in_order(release_gaps[i]);
+    settle();
+    check_counters();
+  endtask
+
+  // Both resets held 10 cycles from a cleared STATUS stand in for power-up, because the
+  // core reset sets the bit whatever it held before. A negative gap releases axi_rst_n first.
+  task automatic release_in_order(int gap);
+    if (gap % 2 != 0) fail($sformatf("bench: release gap %0d is not a whole number of axi_clk cycles", gap));
+    quiet_core();
+    clear_status();
+    fork
+      axi_reset((gap < 0) ? 5 : 5 + gap / 2);
+      core_reset((gap < 0) ? 10 - gap : 10);
+    join
+    status_after_resets({"both resets, ", release_text(gap)});
+    release_core();
   endtask
 
   task automatic run_axi();
