@@ -173,10 +173,18 @@ module rht_axi_regs (
     end
 
     // The core reset sets the status bit even while the AXI reset is asserted.
+    // The AXI reset clears the bit in its first cycle only, so that a core reset
+    // that acts later in it is still reported once both have ended.
+    reg axi_in_reset;
+
+    always @(posedge axi_clk) begin
+        axi_in_reset <= ~rst_n;
+    end
+
     always @(posedge axi_clk) begin
         if (core_in_reset) begin
             status_core_reset <= 1'b1;
-        end else if (!rst_n) begin
+        end else if (!rst_n & !axi_in_reset) begin
             status_core_reset <= 1'b0;
         end else if (write_status & write_strobe[0] & write_data[0]) begin
             status_core_reset <= 1'b0;
