@@ -127,11 +127,26 @@ $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.gds $(TILE_STAMPS)/eco.
 	$(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(TILE_DONT_USE)" do-6_report
 	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
 
+# SECOND ECO ROUND
+# The same script on the first round's routed database and its own extracted
+# parasitics. The first round's slew repair rebuffers nets whose routed
+# parasitics it then keeps for the hold repair, so a register whose data net lost
+# its long wire reads slower than it is: in run signoff-7 the scan path
+# u_event_counters/stage1_events[45] to [47] read at least +10 ps at FF in the
+# round and -16.5 ps once routed and extracted again.
+TILE_ECO2_RESULTS := $(TILE_BUILD)/results/asap7/rht_tile/eco2
+$(TILE_ECO2_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_final.gds $(TILE_STAMPS)/eco.md5
+	mkdir -p $(TILE_ECO2_RESULTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(TILE_DONT_USE)" run \
+		RUN_SCRIPT=$(TILE_SCRIPTS)/tile_eco.tcl TILE_ECO_FROM=eco RUN_LOG_NAME_STEM=6_eco
+	$(TILE_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(TILE_DONT_USE)" do-6_report
+	$(TILE_ORFS) FLOW_VARIANT=eco2 do-gds
+
 # ABSTRACT
-# The tile's views for the SoC, from the signed-off database (base, or eco when
-# the routed tile needs its ECO), one corner a session, from the SDC without
-# port drivers.
-TILE_FINAL_VARIANT ?= eco
+# The tile's views for the SoC, from the signed-off database (base, or eco and
+# eco2 when the routed tile needs its ECO rounds), one corner a session, from
+# the SDC without port drivers.
+TILE_FINAL_VARIANT ?= eco2
 TILE_FINAL_RESULTS := $(TILE_BUILD)/results/asap7/rht_tile/$(TILE_FINAL_VARIANT)
 $(TILE_FINAL_RESULTS)/rht_tile.lef: $(TILE_FINAL_RESULTS)/6_final.gds $(TILE_SCRIPTS)/write_abstract.tcl
 	$(foreach corner,slow fast typ,$(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(TILE_SCRIPTS)/write_abstract.tcl \
@@ -157,7 +172,7 @@ tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
-tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
+tile-eco: $(TILE_ECO2_RESULTS)/6_final.gds
 tile-abstract: $(TILE_FINAL_RESULTS)/rht_tile.lef
 tile-power-sources: $(TILE_ROOT)/signoff/rht_tile.power.toml
 

@@ -1,12 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # ROUTED DATABASE
-# The round starts from the final database of the base variant and writes the
-# 6_1 database of its own, which the final report and GDS steps then take up.
-set base [file join [file dirname $::env(RESULTS_DIR)] base]
+# The round starts from the final database of the variant TILE_ECO_FROM (base
+# unless set), with that variant's extracted parasitics, and writes the 6_1
+# database of its own, which the final report and GDS steps then take up.
+set from [expr {[info exists ::env(TILE_ECO_FROM)] ? $::env(TILE_ECO_FROM) : "base"}]
+set base [file join [file dirname $::env(RESULTS_DIR)] $from]
 foreach name {6_final.odb 6_final.sdc 6_final.spef} {
     if {![file readable $base/$name]} {
-        error "tile_eco: $base/$name is missing, so the base variant has not been finished"
+        error "tile_eco: $base/$name is missing, so the variant $from has not been finished"
     }
 }
 source_env_var_if_exists PLATFORM_TCL
