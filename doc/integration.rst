@@ -27,15 +27,15 @@ synchronizer, and sign-off covers an offset of 20 ps and no more.
 
 The arrivals below are at SS, with no source latency at the pins. Sign-off
 gives the first two rows, and our flat timing of both levels' netlists and
-parasitics the last two (runs signoff-6 and signoff-9, estimates).
+parasitics the last two (run signoff-11, estimates).
 
 .. csv-table::
    :header: "Figure", "``clk``", "``axi_clk``"
 
-   "mean arrival at the port registers, the reference of the port budgets", 501.8 ps, 524.4 ps
-   spread of the port registers about that mean, 28.2 ps, 10.0 ps
-   "insertion to the latest register, flat (limits 600 ps and 710 ps)", 572.8 ps, 530.1 ps
-   "skew among all registers, flat (limit 100 ps)", 90.8 ps, 15.6 ps
+   "mean arrival at the port registers, the reference of the port budgets", 494.4 ps, 530.8 ps
+   spread of the port registers about that mean, 34.5 ps, 9.6 ps
+   "insertion to the latest register, flat (limits 600 ps and 710 ps)", 570.9 ps, 533.7 ps
+   "skew among all registers, flat (limit 100 ps)", "100.7 ps, missed", 16.1 ps
 
 The Liberty views of both levels are written from the routed layout with
 propagated clocks and no source latency, so their arcs already hold the
@@ -234,7 +234,7 @@ the tile carry rails, M5 straps every 5.4 um and M6 straps every 4.32 um.
    :header: "Static IR drop", "Share", "VDD", "VSS"
 
    ``rht_subch``, 0.5%, "0.328% (e), worse rail", "below VDD's figure"
-   ``rht_tile``, 2.5%, "1.42% (9.95 mV) (e)", "1.84% (12.90 mV) (e)"
+   ``rht_tile``, 2.5%, "1.42% (9.94 mV) (e)", "1.84% (12.90 mV) (e)"
    both levels, 3%, "1.74% (12.19 mV) (e)", "2.17% (15.19 mV) (e)"
 
 Test
@@ -253,7 +253,7 @@ enable, at both levels, with 7 ns inside the tile.
 
    0 to 31, one partition each, ``clk``, "1,545 or 1,546 in the partition"
    32 to 34, the tile, ``clk``, "1,342, 1,343 and 1,343"
-   35, the tile's AXI registers, ``axi_clk``, 181
+   35, the tile's AXI registers, ``axi_clk``, 182
 
 The chain list of the hand-off (``rht_tile_scan_chains.tsv``) is tab-separated
 with the columns ``chain``, ``scan_in``, ``scan_out``, ``flops`` and ``clock``.
@@ -268,8 +268,8 @@ Hand-off views
 
 ``make handoff`` writes one folder for each level, ``build/handoff/rht_subch``
 and ``build/handoff/rht_tile``, from the final database of the level, the ECO's
-where one was taken. This set comes from run signoff-9 (both levels, ECO
-variants), built from a clean checkout; both manifests name commit 1b362cf.
+where one was taken. This set comes from run signoff-11 (both levels, ECO
+variants), and each manifest names the commit that it was written from.
 ``NAME`` below is the level.
 
 .. csv-table::

@@ -6,8 +6,9 @@ Each run that decided something has a record in ``records/``. Timing is at SS wi
 figure rests on the SRAM's typical-only view and is an estimate. Pictures in
 ``pictures/`` are the flow's own reports, halved by ``scripts/shrink_png.py``:
 ``rht_subch_route.png`` and ``rht_tile_route.png`` are the ``final_all`` report
-of each level's ECO variant in runs signoff-6 and signoff-9 (the same bytes),
-``rht_tile_clock.png`` the tile's ``final_clocks`` report of the same runs, and
+of each level's ECO variant, the partition's from runs signoff-6 and signoff-9
+(the same bytes) and the tile's from run signoff-11 (variant eco2),
+``rht_tile_clock.png`` the tile's ``final_clocks`` report of run signoff-11, and
 the two placement pictures come from runs subch-place-r4 and tile-place-1.
 
 .. list-table::
@@ -323,6 +324,36 @@ the two placement pictures come from runs subch-place-r4 and tile-place-1.
      - +8.9 / +37.3
      - 0
      - +9.6 / +10.2 (+5.3 at SS)
+     - 0
+     - 0 (48 of 238 / 548 of 2,738 windows)
+     - 22,264 / 271,791 die
+   * - tile-scan-en-1
+     - rht_tile
+     - 269c8c1 (content of 8ae6f50), on the partition's early views
+     - tree stage at 4 threads, then scan mode read with the scan SDC and placement parasitics (record closure-12): ``scan_en`` hold +31.0 ps at SS and +46.9 ps at FF after three hold buffers at the port, setup +4,190 ps; scan mode worst setup +590.5 ps, hold +14.6 ps
+     - +590.5 (scan)
+     - 0
+     - +14.6 (scan, SS)
+     -
+     -
+     -
+   * - signoff-10
+     - both
+     - 8ae6f50, empty build folder
+     - ``make signoff SIGNOFF_RECORD=--record`` at 8 threads (record closure-12): SIGNOFF PASS at rht_subch (28 checks, figures of signoff-9); rht_tile's one-round ECO variant failed hold at FF (-5.4 ps, ``u_event_counters/stage1_events[49]`` to ``[47]``), slew on 3 pins (346.9 ps at SS) and the scan-mode reset crossing; stopped before its DRC check ended
+     - +8.9 / +16.8 (flow's final report)
+     - 0
+     - +9.6 / -5.4
+     - 0
+     - 0 (48 of 238 / not reached)
+     - 22,264 / 271,791 die
+   * - signoff-11
+     - both
+     - 8c408e5 (tile ECO variant eco2), partition stages of signoff-10
+     - ``make signoff SIGNOFF_RECORD=--record`` at 8 threads (record closure-12): SIGNOFF PASS at both levels (28 and 29 checks), ``scan_en`` timed in scan mode (worst hold +4.2 ps at SS in the tile); flat setup +9.1 ps, hold +7.6 ps, clk insertion 570.9 ps, flat clk skew 100.7 ps against 100 ps (MAKE SIGNOFF OPEN, pending); trunk wire off its layers 31.171 um and 20.545 um; hand-off of both levels from this run
+     - +8.9 / +16.8
+     - 0
+     - +9.6 / +4.2 (scan, SS)
      - 0
      - 0 (48 of 238 / 548 of 2,738 windows)
      - 22,264 / 271,791 die

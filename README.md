@@ -14,59 +14,65 @@ hooks.
 
 ## Status
 
-Both levels pass sign-off: one `make signoff SIGNOFF_RECORD=--record` from a
-clean checkout of commit 1b362cf, built in an empty build folder at 8 threads
-(run signoff-9, 3 h 11 min), ends in SIGNOFF PASS at `rht_subch` (28 checks
-passed, 6 not applicable) and at `rht_tile` (29 passed, 5 not applicable). Each
-level is judged as its ECO variant: the routed block after one scripted ECO round
-(`make subch-eco`, `make tile-eco`). Flat timing of both levels passes, clock
-insertion and skew included. Two targets of our own DFM script are still missed
-and listed below, so the whole of `make signoff` ends in MAKE SIGNOFF OPEN
-(record closure-11).
+Both levels pass sign-off: one `make signoff SIGNOFF_RECORD=--record` of commit
+8c408e5, built in an empty build folder at 8 threads (run signoff-11), ends in
+SIGNOFF PASS at `rht_subch` (28 checks passed, 6 not applicable) and at
+`rht_tile` (29 passed, 5 not applicable). The partition is judged as its ECO
+variant, the routed block after one scripted ECO round (`make subch-eco`), and
+the tile after two rounds of its own script (`make tile-eco`), the second on the
+first round's routed and extracted database. Flat timing of both levels passes
+setup, hold and clock insertion, but misses clk skew over the flat tile's flops
+by 0.7 ps (100.7 ps against 100 ps at SS). That miss and two targets of our own
+DFM script are listed below, so the whole of `make signoff` ends in MAKE SIGNOFF
+OPEN and the design is not signed off (record closure-12).
 
-Run signoff-9 gives the same figures, to the last digit, as run signoff-6
-(commit 3cb75ca), whose stages came from builds of three commits with the same
-content. The tile's clock tree keeps to the channels, and its trunk guides are
-moved up to M6 and M7 after global routing (record closure-9). Release 1.0 (tag
-`release-1.0`) is the earlier signed-off state of run signoff-4. The hand-off
-set in `build/handoff` comes from run signoff-9, and both manifests name commit
-1b362cf with a clean checkout. The figures below come from run signoff-9 on
-commit 1b362cf unless another run is named; the commits after it change
-documents, run records and the reasons in `signoff/pending` only.
+Scan mode times `scan_en`: the scan SDCs leave it switching, so its 3 ns / 0 ns
+budget is checked from the port to every SE pin, clock gate test enable and
+partition pin at the slow and fast corners. Its worst hold is +4.2 ps at SS in
+the tile (at `g_subch[5].u_act_port`, near the port) and +21.3 ps at SS in the
+partition. `STATUS.CORE_RESET` now stays set after a core reset that ends inside
+an AXI reset. The tile's second ECO round is back in the flow, since one round
+left a scan hold path at -5.4 ps at FF in run signoff-10.
 
-Runs signoff-7 and signoff-8 (commits f669304 and 202a337) tried a
-detailed-routing rule of its own for the partition's clock trunk, which took
-the partition's off-layer trunk wire to 7.400 um, and a second tile ECO round.
-Both levels passed sign-off in signoff-8, but the tile, rebuilt on the new
-partition views, missed flat clk skew (120.1 ps against 100 ps): the tile's
-tree is balanced on placement parasitics, and once routed its eight partition
-clock pins spread 40.5 ps (11.7 ps at the tree stage; 16.3 ps in signoff-6). The
-flow and the databases were therefore set back to those of run signoff-6 (record
-closure-10). A weakness that signoff-7 showed stands in that flow: the tile's
-one-round ECO keeps reading the routed parasitics of nets that it changes, so its
-hold repair can pass a path that then misses once routed again (-16.5 ps at FF
-in signoff-7).
+The figures below come from run signoff-11 on commit 8c408e5 unless another run
+is named; the commits after it change documents, run records and the reasons
+in `signoff/pending` only. The hand-off set in `build/handoff` comes from the
+same run. The partition's stages are built from the same files as in runs
+signoff-6 and signoff-9, and its figures are the same to the last digit.
+Release 1.0 (tag `release-1.0`) is the earlier signed-off state of run
+signoff-4.
 
-Open, listed in `signoff/pending` (our own DFM script; `make signoff` ends in
+Open, listed in `signoff/pending` (our own scripts; `make signoff` ends in
 MAKE SIGNOFF OPEN):
 
+- flat clk skew over flops: 100.7 ps at SS against the 100 ps limit, from the
+  earliest event-counter flop of the tile (470.2 ps) to the latest partition
+  flop (570.9 ps). The tile rebuilt with this run's changes clocks its earliest
+  flops about 12 ps earlier than in run signoff-9 (90.8 ps of skew). No attempt
+  has been made on it yet.
+
 - clock trunk wire off its layers beyond pin access: 31.171 um off M5-M6 on 41
-  of 252 partition trunk nets, and 54.731 um off M6-M7 on 27 of 995 tile trunk
-  nets, 40.9 um of it on M4 (2,459.612 um in run signoff-4). The specification
-  asks for 0. Both figures stand after three attempts each (records closure-9
-  and closure-10), so the design is not signed off against this rule.
+  of 252 partition trunk nets, and 20.545 um off M6-M7 on 25 of 1,043 tile trunk
+  nets, 14.2 um of it on M4 (54.731 um in run signoff-9, 2,459.612 um in run
+  signoff-4). The specification asks for 0. Both rules have had three attempts
+  each (records closure-9 and closure-10), so the design is not signed off
+  against this rule.
 
-Mutants: the tile's bench catches 30 of 30 and 20 of 20 (runs function-2,
-signoff-6 and signoff-9). Three partition mutants survive, and no test written
-from the specification can catch them: 7 (a sub-bank's SRAM write enable stuck
-at 1) and 24 (a sub-bank's verdict valid stuck at 1) change nothing at the
-ports, and 21 (a bit of the victim table's pick index stuck at 1) changes only
-the order of waiting refresh requests, which the specification leaves free.
-Record function-2 gives the reasons.
+Mutants: the tile's bench catches 30 of 30 and 20 of 20, with one more proved
+equivalent (run signoff-11). Three partition mutants survive. 7 (a sub-bank's
+SRAM write enable stuck at 1) and 24 (a sub-bank's verdict valid stuck at 1)
+change nothing at the ports. 21 (a bit of the victim table's pick index stuck at
+1) changes the order of waiting refresh requests. The specification now bounds
+that order (no waiting entry passed over by more than seven other requests).
+Whether mutant 21 breaks that bound was not checked, and the bench was not
+extended to test it. Record function-2 gives the reasons for the rest.
 
-The RTL is frozen at commit f09c715. One change followed, at commit 889977b: a
+The RTL is frozen at commit f09c715. Two changes followed: at commit 889977b a
 registered copy of the core reset for each port group, because the core reset
-missed setup to the far port registers by 8.3 ps at SS in run tile-route-3.
+missed setup to the far port registers by 8.3 ps at SS in run tile-route-3; and
+at commit 8ae6f50 the AXI reset clears `STATUS.CORE_RESET` only in its first
+cycle, because a core reset that ended inside a longer AXI reset was not
+reported (record closure-12).
 
 Timing, power and IR drop rest on the SRAM's typical-only view and are
 estimates (e).
@@ -75,26 +81,26 @@ estimates (e).
 |---|---|---|---|
 | sustained ACT rate, every sub-channel | 500 per 1000 cycles | 500 (bench) | 500 (bench, tile testbench) |
 | ACT to refresh request, uncontended | at most 10 cycles | 7 at its own ports (the bench's 9 at the tile ports, less the two port registers) | 9 (bench) |
-| setup, func, SS / TT / FF | no violation | +8.9 / +156.1 / +189.9 ps (e) | +37.3 / +246.6 / +352.9 ps (e); flat +9.1 ps at SS (e) |
-| hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | +5.3 / +12.9 / +10.2 ps (e); flat +4.1 ps at FF (e) |
-| setup and hold, scan | no violation | +6.49 ns, +9.6 ps (e) | +592 ps, +5.3 ps (e) |
-| slew, capacitance | Liberty and SDC limits | pass, worst 309 ps | pass, worst 317.6 ps at SS |
-| clock insertion, SS | 600 ps (710 ps on AXI4-Lite) | 258.9 ps mean (e) | 572.8 ps flat, 530.1 ps on AXI4-Lite (e) |
-| clock skew, SS | 100 ps across the flat tile | 74.5 ps (e) | 90.8 ps flat (e) |
-| clock port skew, SS | 55.5 ps on clk | 22.7 ps | 28.2 ps (mean arrival 501.8 ps) |
+| setup, func, SS / TT / FF | no violation | +8.9 / +156.1 / +189.9 ps (e) | +16.8 / +224.1 / +320.0 ps (e); flat +9.1 ps at SS (e) |
+| hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | +6.4 / +15.1 / +10.4 ps (e); flat +7.6 ps at FF (e) |
+| setup and hold, scan, `scan_en` included | no violation | +6.45 ns, +9.6 ps (e) | +566 ps, +4.2 ps (e) |
+| slew, capacitance | Liberty and SDC limits | pass, worst 309 ps | pass, worst 317.7 ps at SS |
+| clock insertion, SS | 600 ps (710 ps on AXI4-Lite) | 258.9 ps mean (e) | 570.9 ps flat, 533.7 ps on AXI4-Lite (e) |
+| clock skew, SS | 100 ps across the flat tile | 74.5 ps (e) | 100.7 ps flat (e), missed (open) |
+| clock port skew, SS | 55.5 ps on clk | 22.7 ps | 34.5 ps (mean arrival 494.4 ps) |
 | static IR drop per rail | 3% summed (0.5% partition, 2.5% tile) | 0.328% (2.29 mV) (e) | 1.84% (VSS, 12.9 mV) (e); summed 2.17% (VSS, 15.19 mV) (e) |
 | DRC, LVS | clean | 0 markers in judged rules (48 of 238 windows), LVS clean | 0 markers in judged rules (548 of 2,738 windows), LVS clean |
 | SLVT share | at most 25% | 2.45% | 0.00% |
 | unpadded cells, reserved M7 wire | 0, 0 | 0, 0 | 0, 0 |
-| clock trunk wire off its layers | 0 | 31.171 um off M5-M6 (open) | 54.731 um off M6-M7 (open) |
-| scan shift, 100 MHz | every chain | 4 chains of 1545/1546/1546/1546 pass | 36 chains pass; tile chains 1342/1343/1343/181 |
+| clock trunk wire off its layers | 0 | 31.171 um off M5-M6 (open) | 20.545 um off M6-M7 (open) |
+| scan shift, 100 MHz | every chain | 4 chains of 1545/1546/1546/1546 pass | 36 chains pass; tile chains 1342/1343/1343/182 |
 | coverage, lines and branches | 90% | 99.6%, 98.4% | 99.8%, 99.0% |
 | mutants caught | 85% of 30, 70% of 20 | 90%, 100% | 100%, 100% |
 | power on the bench workload, TT | | 58.72 mW (e) | 479.8 mW (e) |
 
 The partition is 133.440 x 166.848 um (22,264 um2) with 47,495 placed cells. The
 tile is 737.280 x 368.640 um (271,790.9 um2). Run records are in `runs/`; the
-closing runs are described in records closure-8 to closure-11.
+closing runs are described in records closure-8 to closure-12.
 
 ## Documents
 
