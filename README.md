@@ -14,9 +14,10 @@ hooks.
 
 ## Status
 
-Both levels pass sign-off: one `make signoff SIGNOFF_RECORD=--record` of commit
-8c408e5, built in an empty build folder at 8 threads (run signoff-11), ends in
-SIGNOFF PASS at `rht_subch` (28 checks passed, 6 not applicable) and at
+Each level passes its sign-off run: one `make signoff SIGNOFF_RECORD=--record`
+of commit 8c408e5 at 8 threads (run signoff-11, in the build folder of run
+signoff-10, which started empty on 8ae6f50 and whose partition stages it kept),
+ends in SIGNOFF PASS at `rht_subch` (28 checks passed, 6 not applicable) and at
 `rht_tile` (29 passed, 5 not applicable). The partition is judged as its ECO
 variant, the routed block after one scripted ECO round (`make subch-eco`), and
 the tile after two rounds of its own script (`make tile-eco`), the second on the
