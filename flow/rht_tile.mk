@@ -56,6 +56,7 @@ $(TILE_LATENCY_FILE): $(TILE_ABSTRACT)/rht_subch.lef $(TILE_ROOT)/scripts/partit
 TILE_GRT_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl tile_trunk_guides.tcl)
 TILE_FINAL_INPUTS = $(TILE_SCRIPTS)/tile_final_report.tcl
 TILE_ECO_INPUTS = $(addprefix $(TILE_SCRIPTS)/, dfm_padding.tcl tile_route_layers.tcl tile_eco.tcl eco_route.tcl)
+TILE_TRIM_INPUTS = $(TILE_SCRIPTS)/tile_clock_trim.tcl $(TILE_LATENCY_INPUT)
 
 # STAGE STAMPS
 # A stamp changes only when the content of its stage's inputs does: its files
@@ -82,6 +83,7 @@ $(eval $(call TILE_STAMP,grt,$(TILE_GRT_INPUTS),DETAILED ROUTE))
 $(eval $(call TILE_STAMP,route,/dev/null,FINAL))
 $(eval $(call TILE_STAMP,final,$(TILE_FINAL_INPUTS),ECO))
 $(eval $(call TILE_STAMP,eco,$(TILE_ECO_INPUTS),NONE))
+$(eval $(call TILE_STAMP,trim,$(TILE_TRIM_INPUTS),NONE))
 
 # STAGES
 # Synthesis needs no partition abstract, only the partition's RTL for its ports.
@@ -142,11 +144,25 @@ $(TILE_ECO2_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_final.gds $(TILE_STAMPS)
 	$(TILE_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(TILE_DONT_USE)" do-6_report
 	$(TILE_ORFS) FLOW_VARIANT=eco2 do-gds
 
+# CLOCK TRIM
+# The tree is balanced on placement parasitics, and the routed trunks of the
+# tile's own registers come out faster than that estimate. On the second
+# round's routed database and its extracted parasitics, each leaf that clocks a
+# register too early for the flat skew limit moves from LVT to the RVT cell of
+# the same footprint, so that no cell moves and no wire changes.
+TILE_ECO3_RESULTS := $(TILE_BUILD)/results/asap7/rht_tile/eco3
+$(TILE_ECO3_RESULTS)/6_final.gds: $(TILE_ECO2_RESULTS)/6_final.gds $(TILE_STAMPS)/trim.md5
+	mkdir -p $(TILE_ECO3_RESULTS)
+	$(TILE_ORFS) FLOW_VARIANT=eco3 DONT_USE_CELLS="$(TILE_DONT_USE)" run \
+		RUN_SCRIPT=$(TILE_SCRIPTS)/tile_clock_trim.tcl TILE_TRIM_FROM=eco2 RUN_LOG_NAME_STEM=6_trim
+	$(TILE_ORFS) FLOW_VARIANT=eco3 DONT_USE_CELLS="$(TILE_DONT_USE)" do-6_report
+	$(TILE_ORFS) FLOW_VARIANT=eco3 do-gds
+
 # ABSTRACT
-# The tile's views for the SoC, from the signed-off database (base, or eco and
-# eco2 when the routed tile needs its ECO rounds), one corner a session, from
-# the SDC without port drivers.
-TILE_FINAL_VARIANT ?= eco2
+# The tile's views for the SoC, from the signed-off database (base, or eco, eco2
+# and eco3 when the routed tile needs its ECO rounds and its clock trim), one
+# corner a session, from the SDC without port drivers.
+TILE_FINAL_VARIANT ?= eco3
 TILE_FINAL_RESULTS := $(TILE_BUILD)/results/asap7/rht_tile/$(TILE_FINAL_VARIANT)
 $(TILE_FINAL_RESULTS)/rht_tile.lef: $(TILE_FINAL_RESULTS)/6_final.gds $(TILE_SCRIPTS)/write_abstract.tcl
 	$(foreach corner,slow fast typ,$(TILE_ORFS) FLOW_VARIANT=$(TILE_FINAL_VARIANT) run RUN_SCRIPT=$(TILE_SCRIPTS)/write_abstract.tcl \
@@ -160,7 +176,7 @@ $(TILE_ROOT)/signoff/rht_tile.power.toml: $(TILE_RESULTS)/2_floorplan.odb $(TILE
 	TILE_POWER_ODB=$< TILE_POWER_TOML=$@ openroad -no_init -no_splash -exit $(TILE_SCRIPTS)/tile_power_sources.tcl
 
 # TARGETS
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-abstract tile-power-sources
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-trim tile-abstract tile-power-sources
 .PHONY: tile-clean FORCE
 FORCE:
 
@@ -173,6 +189,7 @@ tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
 tile-eco: $(TILE_ECO2_RESULTS)/6_final.gds
+tile-trim: $(TILE_ECO3_RESULTS)/6_final.gds
 tile-abstract: $(TILE_FINAL_RESULTS)/rht_tile.lef
 tile-power-sources: $(TILE_ROOT)/signoff/rht_tile.power.toml
 
