@@ -228,7 +228,7 @@ whose record is in ``runs/``. Runs not made yet are marked so.
      - none
      - No change needed.
      - tile sign-off run of the closure build (setup, slew, routing)
-     - passes: tile setup +16.8 ps at SS, no slew miss, no overflow, routed (signoff-11)
+     - passes: tile setup +16.8 ps at SS, no slew miss, no overflow, routed (signoff-12)
    * - R21
      - Event link of sub-channel 7. Its ``evt_`` pins at x = 621 to 631 um also
        face the strip under the notch, and the partition drives them from
@@ -244,7 +244,7 @@ whose record is in ``runs/``. Runs not made yet are marked so.
      - No change needed. The limit of x = 456 um is noted for the tile
        placement.
      - tile sign-off run of the closure build (slew on the event nets)
-     - passes: no pin over the slew limit, worst 317.7 ps at SS (signoff-11)
+     - passes: no pin over the slew limit, worst 317.7 ps at SS (signoff-12)
    * - R22
      - Links of sub-channel 5, the upper partition nearest the notch. Its
        ``evt_`` pins at x = 376 to 385 um and ``cfg_`` pins at x = 434 to 457 um
@@ -257,7 +257,7 @@ whose record is in ``runs/``. Runs not made yet are marked so.
      - none
      - No change needed.
      - tile sign-off run of the closure build (setup, slew, routing)
-     - passes: tile setup +16.8 ps at SS, no slew miss, no overflow, routed (signoff-11)
+     - passes: tile setup +16.8 ps at SS, no slew miss, no overflow, routed (signoff-12)
    * - R23
      - The plan still says that a partition has all its pins on its bottom edge
        (Floorplan, Tile), and places the port logic in the lower band beside the
@@ -271,7 +271,7 @@ whose record is in ``runs/``. Runs not made yet are marked so.
        routes along the middle and top channels of the tile.
      - floorplan check in CI (pin sides), tile sign-off run of the closure
        build
-     - fixed in the plan (Floorplan, Tile); floorplan check passes and the tile passes sign-off (signoff-11)
+     - fixed in the plan (Floorplan, Tile); floorplan check passes and the tile passes sign-off (signoff-12)
    * - R24
      - The scheduler holds ``act_valid`` high from the fall of a 4-cycle
        ``rst_n`` pulse until ``act_ready`` rises. ``EVENT[0][6]`` then reads 9
@@ -288,7 +288,7 @@ whose record is in ``runs/``. Runs not made yet are marked so.
        registers leave reset. ``core_reset`` offers ACTs across the release and
        checks ``EVENT[s][6]``.
      - ``core_reset``, with that step added
-     - passes (bench in signoff-4, signoff-9 and signoff-11)
+     - passes (bench in signoff-4, signoff-9, signoff-11 and signoff-12)
    * - R25
      - Entry into a core reset with traffic, ``rst_n`` falling just before edge
        1. The core logic and the event counters are reset from edge 3, the
@@ -304,7 +304,7 @@ whose record is in ``runs/``. Runs not made yet are marked so.
      - none
      - No change needed.
      - ``core_reset``
-     - passes (bench in signoff-4, signoff-9 and signoff-11)
+     - passes (bench in signoff-4, signoff-9, signoff-11 and signoff-12)
    * - R26
      - Release and short pulses. With a 4-cycle ``rst_n`` pulse every port
        register still sees 4 reset edges. At power-up ``act_ready`` and
@@ -323,7 +323,7 @@ whose record is in ``runs/``. Runs not made yet are marked so.
      - No change needed.
      - ``core_reset``, ``axi_reset``, four-state simulation, tile sign-off run of
        the closure build
-     - passes: ``core_reset``, ``axi_reset``, four-state run of 394 cycles, tile setup +16.8 ps (signoff-11)
+     - passes: ``core_reset``, ``axi_reset``, four-state run of 394 cycles, tile setup +16.8 ps (signoff-12)
    * - R27
      - Partition input hold margin. In run tile-route-3, ``scan_in[1]`` to
        ``g_subch[0].u_subch/scan_in[1]`` missed hold at FF by 10.2 ps with the
@@ -340,7 +340,7 @@ whose record is in ``runs/``. Runs not made yet are marked so.
        after the change.
      - partition and tile sign-off runs of the closure build (hold at FF, both
        modes)
-     - passes: hold at FF +9.6 ps in the partition and +10.4 ps in the tile, flat +7.6 ps (signoff-11)
+     - passes: hold at FF +9.6 ps in the partition and +10.4 ps in the tile, flat +7.6 ps (signoff-12)
    * - R28
      - The plan still says that the minimum delay is 0 on every port (Port
        budgets), while the partition SDC now gives its inputs -25 ps. The
@@ -350,4 +350,4 @@ whose record is in ``runs/``. Runs not made yet are marked so.
      - The plan's Port budgets give the partition's minimum input delay of
        -25 ps against the mean clock arrival, with its reason and figures.
      - partition sign-off run of the closure build (sdc and hold checks)
-     - fixed in the plan (Port budgets); partition sdc and hold checks pass (signoff-11)
+     - fixed in the plan (Port budgets); partition sdc and hold checks pass (signoff-12)

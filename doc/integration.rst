@@ -27,15 +27,15 @@ synchronizer, and sign-off covers an offset of 20 ps and no more.
 
 The arrivals below are at SS, with no source latency at the pins. Sign-off
 gives the first two rows, and our flat timing of both levels' netlists and
-parasitics the last two (run signoff-11, estimates).
+parasitics the last two (run signoff-12, estimates).
 
 .. csv-table::
    :header: "Figure", "``clk``", "``axi_clk``"
 
-   "mean arrival at the port registers, the reference of the port budgets", 494.4 ps, 530.8 ps
-   spread of the port registers about that mean, 34.5 ps, 9.6 ps
+   "mean arrival at the port registers, the reference of the port budgets", 495.3 ps, 530.8 ps
+   spread of the port registers about that mean, 33.6 ps, 9.6 ps
    "insertion to the latest register, flat (limits 600 ps and 710 ps)", 570.9 ps, 533.7 ps
-   "skew among all registers, flat (limit 100 ps)", "100.7 ps, missed", 16.1 ps
+   "skew among all registers, flat (limit 100 ps)", 95.2 ps, 16.1 ps
 
 The Liberty views of both levels are written from the routed layout with
 propagated clocks and no source latency, so their arcs already hold the
@@ -268,7 +268,7 @@ Hand-off views
 
 ``make handoff`` writes one folder for each level, ``build/handoff/rht_subch``
 and ``build/handoff/rht_tile``, from the final database of the level, the ECO's
-where one was taken. This set comes from run signoff-11 (both levels, ECO
+where one was taken. This set comes from run signoff-12 (both levels, ECO
 variants), and each manifest names the commit that it was written from.
 ``NAME`` below is the level.
 

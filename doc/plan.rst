@@ -521,9 +521,17 @@ partition pins has a subtree of its own below one root at the port, the lower
 row's in the bottom channel and the upper row's in the middle channel, so the
 trunk climbs between the rows once, in the channel beside the port. Pads of
 about 15, 19 and 22 ps bring the partition pins within a few ps of the latest.
-On the tile's placement this gave 575.1 ps of insertion and 85.6 ps of flat flop
-skew, and flat timing of the routed tile read 572.8 ps and 90.8 ps (record
-closure-9).
+On the tile's placement the tree's own estimate gives 575.3 ps of insertion and
+86.5 ps of flat flop skew.
+
+The estimate takes every clock wire as M6. Routed on M6 and M7, the trunks to
+the tile's own registers carry less capacitance and arrive about 50 ps earlier,
+while the partition pins keep their latency, so the tile's registers come out
+at the early edge of the partition's flops. A clock trim on the routed tile,
+after the two ECO rounds, measures every register on the extracted parasitics
+and moves each leaf that clocks a register earlier than the latest flop less
+96 ps from LVT to the RVT buffer of the same footprint, which adds about 8 ps
+and moves no cell and no wire (record closure-13).
 
 Port budgets
 ------------

@@ -7,8 +7,9 @@ figure rests on the SRAM's typical-only view and is an estimate. Pictures in
 ``pictures/`` are the flow's own reports, halved by ``scripts/shrink_png.py``:
 ``rht_subch_route.png`` and ``rht_tile_route.png`` are the ``final_all`` report
 of each level's ECO variant, the partition's from runs signoff-6 and signoff-9
-(the same bytes) and the tile's from run signoff-11 (variant eco2),
-``rht_tile_clock.png`` the tile's ``final_clocks`` report of run signoff-11, and
+(the same bytes) and the tile's from runs signoff-11 (variant eco2) and
+signoff-12 (variant eco3, the same bytes), ``rht_tile_clock.png`` the tile's
+``final_clocks`` report of the same two runs (the same bytes), and
 the two placement pictures come from runs subch-place-r4 and tile-place-1.
 
 .. list-table::
@@ -354,6 +355,36 @@ the two placement pictures come from runs subch-place-r4 and tile-place-1.
      - +8.9 / +16.8
      - 0
      - +9.6 / +4.2 (scan, SS)
+     - 0
+     - 0 (48 of 238 / 548 of 2,738 windows)
+     - 22,264 / 271,791 die
+   * - flat-trace-1
+     - rht_tile
+     - ddcfa7b, empty build folder
+     - ``make tile-eco`` at 8 threads, then flat timing (func, SS) of the tree stage with placement parasitics and of the routed base variant with the flow's extraction (record closure-13): tile registers 524.0 to 546.1 ps at the tree stage and 470.2 to 542.2 ps routed, partition flops 486.3 to 572.0 ps and 475.6 to 570.9 ps, flat clk skew 85.6 ps and 100.7 ps
+     - +9.1 (flat, routed)
+     - 0
+     - -2.7 (flat, routed base, before the ECO rounds)
+     -
+     -
+     -
+   * - tile-trim-1
+     - rht_tile
+     - content of cac6ae5, on the base variant of flat-trace-1
+     - clock trim at 4 threads (record closure-13): 43 leaf buffers from LVT to RVT, earliest tile register 470.2 to 478.3 ps by the trim's own reading; setup and hold of the base variant unchanged
+     - +16.9 (flow)
+     - 0
+     - -2.7 (flow, before the ECO rounds)
+     -
+     -
+     -
+   * - signoff-12
+     - both
+     - cac6ae5 (tile variant eco3: two ECO rounds and the clock trim), partition and tile stages of flat-trace-1
+     - ``make signoff SIGNOFF_RECORD=--record`` at 8 threads (record closure-13): SIGNOFF PASS at both levels (28 and 29 checks); the trim swapped 43 leaf buffers; flat setup +9.1 ps, hold +7.6 ps, clk insertion 570.9 ps, flat clk skew 95.2 ps; scan_en hold +3.1 ps at SS in the tile; trunk wire off its layers 31.171 um and 20.545 um (MAKE SIGNOFF OPEN, pending); hand-off of both levels from this run
+     - +8.9 / +16.8
+     - 0
+     - +9.6 / +3.1 (scan, SS)
      - 0
      - 0 (48 of 238 / 548 of 2,738 windows)
      - 22,264 / 271,791 die

@@ -20,7 +20,7 @@ rht_tile,core_area_um2,269334
 rht_tile,die_area_um2,271791
 rht_tile,excepted_endpoints,8
 rht_tile,exceptions,9
-rht_tile,hold_slack_ns,0.004155
+rht_tile,hold_slack_ns,0.003075
 rht_tile,max_delays_ns,3.333
 rht_tile,period_ns,1.111
 rht_tile,power_mw,479.799

@@ -15,42 +15,43 @@ hooks.
 ## Status
 
 Each level passes its sign-off run: one `make signoff SIGNOFF_RECORD=--record`
-of commit 8c408e5 at 8 threads (run signoff-11, in the build folder of run
-signoff-10, which started empty on 8ae6f50 and whose partition stages it kept),
-ends in SIGNOFF PASS at `rht_subch` (28 checks passed, 6 not applicable) and at
-`rht_tile` (29 passed, 5 not applicable). The partition is judged as its ECO
-variant, the routed block after one scripted ECO round (`make subch-eco`), and
-the tile after two rounds of its own script (`make tile-eco`), the second on the
-first round's routed and extracted database. Flat timing of both levels passes
-setup, hold and clock insertion, but misses clk skew over the flat tile's flops
-by 0.7 ps (100.7 ps against 100 ps at SS). That miss and two targets of our own
-DFM script are listed below, so the whole of `make signoff` ends in MAKE SIGNOFF
-OPEN and the design is not signed off (record closure-12).
+of commit cac6ae5 at 8 threads (run signoff-12, in a build folder that started
+empty) ends in SIGNOFF PASS at `rht_subch` (28 checks passed, 6 not applicable)
+and at `rht_tile` (29 passed, 5 not applicable). Every own script passes except
+the two DFM targets listed below, so the whole of `make signoff` ends in MAKE
+SIGNOFF OPEN and the design is not signed off. The partition is judged as its ECO
+variant, the routed block after one scripted ECO round (`make subch-eco`). The
+tile is judged after two rounds of its own ECO script (`make tile-eco`), the
+second on the first round's routed and extracted database, and a clock trim on
+the second round's database (`make tile-trim`, variant `eco3`). Flat timing of
+both levels passes setup, hold, clock insertion and clock skew (95.2 ps over the
+flat tile's flops at SS, against 100 ps).
+
+The tile's clock tree is balanced on placement parasitics. Routed, the trunks to
+the tile's own registers arrive about 50 ps earlier than that estimate, while
+the partition pins keep their latency. The trim measures every register on the
+extracted parasitics and moves 43 leaf buffers, 42 of them under event-counter
+clock gates, from LVT to the RVT cell of the same footprint, with no cell moved
+and no wire changed. The earliest tile register now arrives at 478.5 ps (470.2 ps
+before), and the flat skew is set by the partitions' own flops, from 475.7 ps to
+570.9 ps (record closure-13).
 
 Scan mode times `scan_en`: the scan SDCs leave it switching, so its 3 ns / 0 ns
 budget is checked from the port to every SE pin, clock gate test enable and
-partition pin at the slow and fast corners. Its worst hold is +4.2 ps at SS in
+partition pin at the slow and fast corners. Its worst hold is +3.1 ps at SS in
 the tile (at `g_subch[5].u_act_port`, near the port) and +21.3 ps at SS in the
-partition. `STATUS.CORE_RESET` now stays set after a core reset that ends inside
-an AXI reset. The tile's second ECO round is back in the flow, since one round
-left a scan hold path at -5.4 ps at FF in run signoff-10.
+partition.
 
-The figures below come from run signoff-11 on commit 8c408e5 unless another run
-is named; the commits after it change documents, run records and the reasons
-in `signoff/pending` only. The hand-off set in `build/handoff` comes from the
-same run. The partition's stages are built from the same files as in runs
-signoff-6 and signoff-9, and its figures are the same to the last digit.
-Release 1.0 (tag `release-1.0`) is the earlier signed-off state of run
+The figures below come from run signoff-12 on commit cac6ae5 unless another run
+is named; the commits after it change documents, run records and
+`signoff/pending` only. The hand-off set in `build/handoff` comes from the same
+run. The partition's stages are built from the same files as in runs
+signoff-6, signoff-9 and signoff-11, and its figures are the same to the last
+digit. Release 1.0 (tag `release-1.0`) is the earlier signed-off state of run
 signoff-4.
 
-Open, listed in `signoff/pending` (our own scripts; `make signoff` ends in
+Open, listed in `signoff/pending` (our own DFM script; `make signoff` ends in
 MAKE SIGNOFF OPEN):
-
-- flat clk skew over flops: 100.7 ps at SS against the 100 ps limit, from the
-  earliest event-counter flop of the tile (470.2 ps) to the latest partition
-  flop (570.9 ps). The tile rebuilt with this run's changes clocks its earliest
-  flops about 12 ps earlier than in run signoff-9 (90.8 ps of skew). No attempt
-  has been made on it yet.
 
 - clock trunk wire off its layers beyond pin access: 31.171 um off M5-M6 on 41
   of 252 partition trunk nets, and 20.545 um off M6-M7 on 25 of 1,043 tile trunk
@@ -60,7 +61,7 @@ MAKE SIGNOFF OPEN):
   against this rule.
 
 Mutants: the tile's bench catches 30 of 30 and 20 of 20, with one more proved
-equivalent (run signoff-11). Three partition mutants survive. 7 (a sub-bank's
+equivalent (run signoff-12). Three partition mutants survive. 7 (a sub-bank's
 SRAM write enable stuck at 1) and 24 (a sub-bank's verdict valid stuck at 1)
 change nothing at the ports. 21 (a bit of the victim table's pick index stuck at
 1) changes the order of waiting refresh requests. The specification now bounds
@@ -83,12 +84,12 @@ estimates (e).
 | sustained ACT rate, every sub-channel | 500 per 1000 cycles | 500 (bench) | 500 (bench, tile testbench) |
 | ACT to refresh request, uncontended | at most 10 cycles | 7 at its own ports (the bench's 9 at the tile ports, less the two port registers) | 9 (bench) |
 | setup, func, SS / TT / FF | no violation | +8.9 / +156.1 / +189.9 ps (e) | +16.8 / +224.1 / +320.0 ps (e); flat +9.1 ps at SS (e) |
-| hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | +6.4 / +15.1 / +10.4 ps (e); flat +7.6 ps at FF (e) |
-| setup and hold, scan, `scan_en` included | no violation | +6.45 ns, +9.6 ps (e) | +566 ps, +4.2 ps (e) |
+| hold, func, SS / TT / FF | no violation | +22.1 / +14.0 / +9.6 ps (e) | +5.4 / +15.5 / +10.4 ps (e); flat +7.6 ps at FF (e) |
+| setup and hold, scan, `scan_en` included | no violation | +6.45 ns, +9.6 ps (e) | +566 ps, +3.1 ps (e) |
 | slew, capacitance | Liberty and SDC limits | pass, worst 309 ps | pass, worst 317.7 ps at SS |
 | clock insertion, SS | 600 ps (710 ps on AXI4-Lite) | 258.9 ps mean (e) | 570.9 ps flat, 533.7 ps on AXI4-Lite (e) |
-| clock skew, SS | 100 ps across the flat tile | 74.5 ps (e) | 100.7 ps flat (e), missed (open) |
-| clock port skew, SS | 55.5 ps on clk | 22.7 ps | 34.5 ps (mean arrival 494.4 ps) |
+| clock skew, SS | 100 ps across the flat tile | 74.5 ps (e) | 95.2 ps flat (e) |
+| clock port skew, SS | 55.5 ps on clk | 22.7 ps | 33.6 ps (mean arrival 495.3 ps) |
 | static IR drop per rail | 3% summed (0.5% partition, 2.5% tile) | 0.328% (2.29 mV) (e) | 1.84% (VSS, 12.9 mV) (e); summed 2.17% (VSS, 15.19 mV) (e) |
 | DRC, LVS | clean | 0 markers in judged rules (48 of 238 windows), LVS clean | 0 markers in judged rules (548 of 2,738 windows), LVS clean |
 | SLVT share | at most 25% | 2.45% | 0.00% |
@@ -101,7 +102,7 @@ estimates (e).
 
 The partition is 133.440 x 166.848 um (22,264 um2) with 47,495 placed cells. The
 tile is 737.280 x 368.640 um (271,790.9 um2). Run records are in `runs/`; the
-closing runs are described in records closure-8 to closure-12.
+closing runs are described in records closure-8 to closure-13.
 
 ## Documents
 
@@ -132,7 +133,7 @@ Other targets:
 | `make subch-abstract` | partition LEF and Liberty, one corner a session |
 | `make signoff-subch` | the partition rebuilt to its views, then the full `signoff run` (about 25 minutes) |
 | `make own-checks-subch` | DFM compliance, SLVT share and scan shift on the final partition |
-| `make tile-final`, `tile-eco`, `tile-abstract` | the tile's flow (about 45 minutes at 8 threads from the tree stage), its scripted ECO and its views; they build the partition's hand-off first |
+| `make tile-final`, `tile-eco`, `tile-trim`, `tile-abstract` | the tile's flow (about 45 minutes at 8 threads from the tree stage), its two scripted ECO rounds, its clock trim and its views; they build the partition's hand-off first |
 | `make signoff-tile` | the full `signoff run` of the tile, which needs the partition's own run |
 | `make own-checks-tile` | tile floorplan, DFM compliance, SLVT share, scan shift of all 36 chains, summed IR drop and flat timing |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and DFM compliance report of both levels in `build/handoff` |
